@@ -11,7 +11,7 @@ include flow/slice/slice.mk
 # The slice reads the tile's placed views
 slice-synth: tile-views
 
-.PHONY: test model-check cases cases-check bench mutants tile-early slice-early floorplan-check signoff help
+.PHONY: test model-check cases cases-check bench mutants tile-function slice-function tile-early slice-early floorplan-check signoff help
 
 help:
 	@echo "make test          CI: model, benches and mutants, tile placed, early sign-off, floorplan check"
@@ -37,9 +37,14 @@ bench:
 	signoff run signoff/cdeq_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/tile_bench
 	signoff run signoff/cdeq_slice.toml --only lock,design,bench --out $(SIGNOFF_OUT)/slice_bench
 
-mutants:
-	signoff run signoff/cdeq_tile.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/tile_mutants
-	signoff run signoff/cdeq_slice.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/slice_mutants
+# Coverage counts from the RTL freeze on
+mutants: tile-function slice-function
+
+tile-function:
+	signoff run signoff/cdeq_tile.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/tile_function
+
+slice-function:
+	signoff run signoff/cdeq_slice.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/slice_function
 
 # Constraints before routing
 tile-early: tile-place

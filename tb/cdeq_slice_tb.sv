@@ -210,6 +210,14 @@ module cdeq_slice_tb;
   integer carry_list [0:63];
   integer carry_count;
 
+  // Loop bounds of the reference
+  // They are variables so that Verilator keeps the loops rolled. Unrolled into each
+  // call of the reference, they made the bench's C++ twice as large and slow to build.
+  integer lane_total;
+  integer tap_total;
+  integer cluster_total;
+  integer code_total;
+
   // Output observations
   integer out_rise_edge;
   integer out_fall_edge;
@@ -473,13 +481,13 @@ module cdeq_slice_tb;
     reg [31:0] result_i;
     reg [31:0] result_q;
     begin
-      for (c = 0; c < 16; c = c + 1) begin
+      for (c = 0; c < code_total; c = c + 1) begin
         ref_sum_i[c] = 0;
         ref_sum_q[c] = 0;
       end
 
       // Fold and sort into clusters
-      for (t = 0; t <= 16; t = t + 1) begin
+      for (t = 0; t < tap_total; t = t + 1) begin
         if (t == 0) begin
           fold_i = sample_i(word, lane + 16);
           fold_q = sample_q(word, lane + 16);
@@ -495,7 +503,7 @@ module cdeq_slice_tb;
       // Scale, multiply and add up
       total_i = 0;
       total_q = 0;
-      for (c = 0; c < NUM_CLUSTERS; c = c + 1) begin
+      for (c = 0; c < cluster_total; c = c + 1) begin
         scaled_i = saturate(round_shift(ref_sum_i[c], slot_sum_shift[slot]), -1024, 1023);
         scaled_q = saturate(round_shift(ref_sum_q[c], slot_sum_shift[slot]), -1024, 1023);
         coef_i = slot_coef_i[slot*16 + c];
@@ -542,7 +550,7 @@ module cdeq_slice_tb;
     integer lane;
     reg [319:0] result;
     begin
-      for (lane = 0; lane < 16; lane = lane + 1)
+      for (lane = 0; lane < lane_total; lane = lane + 1)
         result[20*lane +: 20] = lane_ref(word, slot, lane);
       word_ref = result;
     end
@@ -2420,6 +2428,10 @@ module cdeq_slice_tb;
     carry_tally = 1'b0;
     carry_count = 0;
     carry_lanes = 16;
+    lane_total = 16;
+    tap_total = 17;
+    cluster_total = NUM_CLUSTERS;
+    code_total = 16;
     carry_clusters = NUM_CLUSTERS;
     carry_shifts = 4;
     file_slot = RESET_SLOT;
