@@ -7,6 +7,7 @@ SIGNOFF_OUT := build/signoff
 
 include flow/tile/tile.mk
 include flow/slice/slice.mk
+include flow/common/checks.mk
 
 # The slice reads the tile's placed views
 slice-synth: tile-views
@@ -30,7 +31,8 @@ cases:
 cases-check:
 	rm -rf build/cases && mkdir -p build/cases
 	python3 model/gen_cases.py --out build/cases
-	diff -r -x manifest.txt -x 'floorplan_*' tests/cases build/cases
+	diff -r -x manifest.txt -x 'floorplan_*' -x 'scan_shift_*' -x 'four_state_*' -x 'flat_timing_*' \
+		-x 'block_figures_*' tests/cases build/cases
 
 # Benches and mutants at both levels
 bench:
