@@ -31,7 +31,7 @@ cases:
 cases-check:
 	rm -rf build/cases && mkdir -p build/cases
 	python3 model/gen_cases.py --out build/cases
-	diff -r -x manifest.txt -x 'floorplan_*' -x 'scan_shift_*' -x 'four_state_*' -x 'flat_timing_*' \
+	diff -r -x manifest.txt -x 'floorplan_*' -x 'scan_shift_*' -x 'four_state_*' \
 		-x 'block_figures_*' tests/cases build/cases
 
 # Benches and mutants at both levels

@@ -27,11 +27,37 @@ expect() {
     fi
 }
 
+# Write a parasitics file whose one net is not in the netlist
+wrong_spef=$work/wrong_net.spef
+cat > $wrong_spef << 'EOF'
+*SPEF "ieee 1481-1999"
+*DESIGN "cdeq_slice"
+*DATE "flat timing test case"
+*VENDOR "Mafra-CDE"
+*PROGRAM "tests/run_flat_timing_test.sh"
+*VERSION "1"
+*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"
+*DIVIDER /
+*DELIMITER :
+*BUS_DELIMITER []
+*T_UNIT 1 NS
+*C_UNIT 1 PF
+*R_UNIT 1 OHM
+*L_UNIT 1 HENRY
+
+*D_NET no_such_net 0.001
+*CONN
+*I tie_low:L O
+*CAP
+1 tie_low:L 0.001
+*END
+EOF
+
 # Run one sta session on the small netlists of tests/cases
 flat() {
     env FLAT_CORNER=SS FLAT_MODE=func FLAT_REPORTS=$work/reports \
         FLAT_SLICE_NETLIST=tests/cases/scan_shift_slice_good.v FLAT_TILE_NETLIST=tests/cases/scan_shift_good.v \
-        FLAT_SLICE_SPEF=tests/cases/flat_timing_wrong_net.spef FLAT_TILE_SPEF=tests/cases/flat_timing_wrong_net.spef \
+        FLAT_SLICE_SPEF=$wrong_spef FLAT_TILE_SPEF=$wrong_spef \
         "$@" sta -no_init -no_splash -exit scripts/flat_timing.tcl
 }
 
@@ -44,7 +70,7 @@ expect black_box_tiles fail "^FAIL flat timing: g_lane\[0\].u_tile is a black bo
 expect unknown_corner fail "^FAIL flat timing: corner TT is neither SS nor FF" flat FLAT_CORNER=TT
 
 # Refuse a SPEF whose nets are not in the netlist
-expect wrong_spef fail "^FAIL flat timing: 1 names in tests/cases/flat_timing_wrong_net.spef match nothing" flat
+expect wrong_spef fail "^FAIL flat timing: 1 names in $wrong_spef match nothing" flat
 
 # Refuse a whole run that finds no sign-off output
 expect driver_without_inputs fail "^flat_timing: FAIL in 4 of 4 runs" \
