@@ -2,9 +2,19 @@
 
 source [file join [file dirname [info script]] ../flow/tile/setup.tcl]
 
+# Stop at once on a missing database or parasitics, before any timing is read
+set database [expr {[info exists ::env(STAGE_PATHS_DB)] ? $::env(STAGE_PATHS_DB) : "$build_dir/6_final.odb"}]
+set spef [expr {[info exists ::env(STAGE_PATHS_SPEF)] ? $::env(STAGE_PATHS_SPEF) : "$build_dir/6_final.spef"}]
+foreach {label file} [list "routed database" $database "parasitics" $spef] {
+    if {![file readable $file]} {
+        puts stderr "stage_paths: FAIL no $label at $file"
+        exit 1
+    }
+}
+
 # Read the routed tile at SS with its extracted parasitics and the functional constraints
-tile_read $build_dir/5_2_route.odb WC
-set spef $build_dir/5_2_route.spef
+puts "stage_paths: reading $database and $spef"
+tile_read $database WC
 read_spef $spef
 set ::clock_tree_built 1
 read_sdc_strict $project_dir/constraints/cdeq_tile_func.sdc
@@ -100,6 +110,14 @@ foreach {stage patterns} $stage_patterns {
         [format %.1f [expr {1e12 * $required}]] [format %.1f [expr {1e12 * $slack}]] $start_name $endpoint]
 }
 
+# Fail once on a stage without registers or paths, and write no table then
+if {[llength $failed] > 0} {
+    foreach line $failed {
+        puts stderr "stage_paths: FAIL $line"
+    }
+    exit 1
+}
+
 # Write and print the table
 set table $build_dir/reports/stage_paths.tsv
 file mkdir [file dirname $table]
@@ -113,11 +131,3 @@ foreach row $rows {
 }
 close $channel
 puts "stage_paths: table in $table"
-
-# Fail on a stage without registers or paths
-if {[llength $failed] > 0} {
-    foreach line $failed {
-        puts stderr "stage_paths: $line"
-    }
-    exit 1
-}

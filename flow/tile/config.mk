@@ -26,7 +26,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 
 # Placement
-export PLACE_DENSITY = 0.68
+# The window capture rows at the south edge packed to 84% at a density of 0.68 and to 97%
+# once hold repair had added its delay cells, which the router could not clear.
+export PLACE_DENSITY = 0.62
 
 # Pins by edge, each a list of port name patterns
 export PINS_SOUTH = core_clk core_rst_n win_valid win_data*

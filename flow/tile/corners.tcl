@@ -61,11 +61,13 @@ proc tile_corner_slack {{channel stdout}} {
 # Repair hold at both corners with delay cells and buffers outside SLVT
 # The platform bars the HB delay cells with every other *xp* cell. Freed for this repair
 # alone, one of them replaces a chain of two or three buffers on a port path.
-proc tile_repair_hold {} {
+# The setup margin keeps a delay cell off any path with less than 20 ps of setup slack left
+# after it, because an HB4 of 158 ps at SS on a window input missed setup once extracted.
+proc tile_repair_hold {{margin 10}} {
     set_dont_use *_ASAP7_75t_SL
     unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
         HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-    repair_timing -hold -hold_margin 10 -skip_vt_swap -skip_crit_vt_swap
+    repair_timing -hold -hold_margin $margin -setup_margin 20 -skip_vt_swap -skip_crit_vt_swap
     unset_dont_use *_ASAP7_75t_SL
     set_dont_use $::env(DONT_USE_CELLS)
 }

@@ -14,6 +14,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 repair_clock_inverters
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
     -sink_clustering_enable -balance_levels -repair_clock_nets
+tile_pad_cells
 detailed_placement
 
 # Take the port budgets from the built tree

@@ -6,15 +6,15 @@ tile_constrain
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 
-# Buffer the ports and repair slew, capacitance and fanout
-buffer_ports
-repair_design
+# Repair slew, capacitance and fanout
+repair_design -slew_margin 10 -cap_margin 10
 
 # Size up the port paths that miss their budgets
 # Threshold swaps are left out to hold the SLVT share under its 28% limit.
 repair_timing -setup -skip_vt_swap -skip_crit_vt_swap
 
 # Legalize
+tile_pad_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose

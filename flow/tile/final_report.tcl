@@ -2,18 +2,12 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 set mode $::env(TILE_MODE)
-tile_read_corners $build_dir/5_2_route.odb
+tile_read_corners $build_dir/6_final.odb
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Extract once and read the result into each corner
-set spef $build_dir/5_2_route.spef
-if {![file exists $spef] || [file mtime $spef] < [file mtime $build_dir/5_2_route.odb]} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-    file delete cdeq_tile.totCap
-}
+# Read the extracted parasitics into each corner
+set spef $build_dir/6_final.spef
 proc tile_read_spef {spef} {
     foreach corner {slow fast} {
         read_spef -corner $corner $spef

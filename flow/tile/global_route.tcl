@@ -9,7 +9,17 @@ tile_clock_wires
 # Route signals on M2 to M5, the clock on M4 and M5
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+
+# Take more of M2 and M3 from the global router than of M4 and M5. At a flat 0.25 it filled
+# M2 and M3 to about half and M4 and M5 to a fifth and a tenth, and the detailed router met
+# most of its violations on M2 and M3.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4 0.2
+set_global_routing_layer_adjustment M5 0.15
+
+# Pad cells for each legalization after repair
+tile_pad_cells
 
 # Route and write the congestion of the last iteration
 set report_dir $build_dir/reports
@@ -44,7 +54,7 @@ set electrical [string trim [utl::teeStringEnd]]
 set setup_worst [sta::worst_slack_cmd max]
 set hold_worst [sta::worst_slack_cmd min]
 if {$setup_worst < 0 || $hold_worst < 0 || $electrical ne ""} {
-    repair_design
+    repair_design -slew_margin 10 -cap_margin 10
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
@@ -56,12 +66,70 @@ if {$setup_worst < 0 || $hold_worst < 0 || $electrical ne ""} {
     detailed_placement
     global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
 
-    # Repair slew again on the rerouted nets
+    # Repair slew again on the rerouted nets, with a margin for extraction
     estimate_parasitics -global_routing
-    repair_design
+    repair_design -slew_margin 10 -cap_margin 10
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_slew.rpt
+
+    # Mend the hold misses that repair left, with delay cells ahead of the first load pin on
+    # the path that has 60 ps of setup slack for each
+    # repair_timing gives up on an endpoint whose driver also feeds the worst setup paths, as
+    # win_valid does through the capture gate enables on its way to valid_q[2].
+    estimate_parasitics -global_routing
+    set paths {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max 10 -group_path_count 100 \
+            -endpoint_path_count 1] {
+        lappend paths [lmap pin [[$path_end path] pins] {get_full_name $pin}]
+    }
+    set misses {}
+    foreach path $paths {
+        set loads {}
+        foreach name $path {
+            set pin [get_pins -quiet $name]
+            if {$pin eq "" || [get_property $pin direction] ne "input"} {
+                continue
+            }
+            if {[get_property $pin is_clock]} {
+                break
+            }
+            lappend loads $name
+        }
+        lappend misses [list [lindex $path 0] $loads]
+    }
+    set block [ord::get_db_block]
+    set delay_cell [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
+    set mends 0
+    global_route -start_incremental
+    foreach miss $misses {
+        lassign $miss endpoint loads
+        if {[get_pins -quiet $endpoint] eq ""} {
+            continue
+        }
+        foreach name $loads {
+            while {[get_property [get_pins $endpoint] slack_min] < 10
+                    && [get_property [get_pins $name] slack_max] >= 60} {
+                set iterm [sta::sta_to_db_pin [get_pins $name]]
+                set driven [odb::dbNet_create $block hold_mend_net_$mends]
+                set cell [odb::dbInst_create $block $delay_cell hold_mend_$mends]
+                [$cell findITerm A] connect [$iterm getNet]
+                $iterm disconnect
+                $iterm connect $driven
+                [$cell findITerm Y] connect $driven
+                $cell setLocation {*}[[$iterm getInst] getLocation]
+                $cell setPlacementStatus PLACED
+                estimate_parasitics -global_routing
+                puts "global_route: delay cell hold_mend_$mends ahead of $name"
+                incr mends
+            }
+            if {[get_property [get_pins $endpoint] slack_min] >= 10} {
+                break
+            }
+        }
+    }
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_mend.rpt
 
     estimate_parasitics -global_routing
     puts "global_route: after repair"

@@ -21,6 +21,20 @@ proc tile_read {database {corner WC}} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# Keep a free site on each side of flops, clock gates and hold delay cells when legalizing
+# Packed side by side, their M1 pins left the router no room for M2 access at the south edge.
+proc tile_pad_cells {} {
+    set masters {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[regexp {^(SDF|ICG|HB)} [$master getName]]} {
+                lappend masters [$master getName]
+            }
+        }
+    }
+    set_placement_padding -masters $masters -left 1 -right 1
+}
+
 # Read the flow constraints and the platform's wire model
 proc tile_constrain {} {
     read_sdc_strict $::flow_sdc

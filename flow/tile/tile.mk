@@ -39,14 +39,14 @@ define tile_stage
 	$(TILE_OPENROAD) -log $(TILE_BUILD)/logs/$(basename $(@F)).log $(1)
 endef
 
-.PHONY: tile-synth tile-floorplan tile-place tile-views tile-force
+.PHONY: tile-synth tile-floorplan tile-place tile-views tile-views-placed tile-force
 tile-force:
 
 tile-synth: $(TILE_BUILD)/synth.v
 tile-floorplan: $(TILE_BUILD)/2_4_power.odb
 tile-place: $(TILE_BUILD)/3_3_place.odb
-tile-views: $(TILE_BUILD)/views/cdeq_tile.lef $(TILE_BUILD)/views/cdeq_tile_ss.lib $(TILE_BUILD)/views/cdeq_tile_tt.lib \
-	$(TILE_BUILD)/views/cdeq_tile_ff.lib
+tile-views-placed: $(TILE_BUILD)/views_placed/cdeq_tile.lef $(TILE_BUILD)/views_placed/cdeq_tile_ss.lib \
+	$(TILE_BUILD)/views_placed/cdeq_tile_tt.lib $(TILE_BUILD)/views_placed/cdeq_tile_ff.lib
 
 # Synthesis
 $(TILE_BUILD)/synth.inputs: $(TILE_RTL) $(TILE_CONFIG) $(TILE_SDC) tile-force
@@ -109,33 +109,41 @@ $(TILE_BUILD)/3_3_place.inputs: $(TILE_BUILD)/3_2_scan_stitch.odb $(TILE_FLOW)/d
 $(TILE_BUILD)/3_3_place.odb: $(TILE_BUILD)/3_3_place.inputs
 	$(call tile_stage,$(TILE_FLOW)/detail_place.tcl)
 
-# Abstract and timing views, one openroad session for each corner
-$(TILE_BUILD)/views/views.inputs: $(TILE_BUILD)/3_3_place.odb $(TILE_FLOW)/views.tcl $(TILE_SDC) \
+# Write the views of one corner (WC, TC or BC) of a stage database into a folder
+define tile_view
+	@mkdir -p $(TILE_BUILD)/logs
+	cd $(TILE_ROOT) && VIEW_CORNER=$(1) TILE_STAGE=$(2) VIEW_DIR=$(3) TILE_BUILD=$(TILE_BUILD) \
+		NUM_CORES=$(TILE_THREADS) openroad -no_init -no_splash -exit -threads $(TILE_THREADS) \
+		-log $(TILE_BUILD)/logs/$(notdir $(3))_$(1).log $(TILE_FLOW)/views.tcl
+endef
+
+# Placed abstract and timing views for early work at the slice, one session for each corner
+TILE_PLACED_VIEWS = $(TILE_BUILD)/views_placed
+
+$(TILE_PLACED_VIEWS)/views.inputs: $(TILE_BUILD)/3_3_place.odb $(TILE_FLOW)/views.tcl $(TILE_SDC) \
 		$(TILE_COMMON) tile-force
 	$(tile_hash)
 
-$(TILE_BUILD)/views/cdeq_tile_ss.lib $(TILE_BUILD)/views/cdeq_tile.lef &: $(TILE_BUILD)/views/views.inputs
-	@mkdir -p $(TILE_BUILD)/logs
-	cd $(TILE_ROOT) && VIEW_CORNER=WC TILE_BUILD=$(TILE_BUILD) NUM_CORES=$(TILE_THREADS) \
-		openroad -no_init -no_splash -exit -threads $(TILE_THREADS) -log $(TILE_BUILD)/logs/views_ss.log $(TILE_FLOW)/views.tcl
+$(TILE_PLACED_VIEWS)/cdeq_tile_ss.lib $(TILE_PLACED_VIEWS)/cdeq_tile.lef &: $(TILE_PLACED_VIEWS)/views.inputs
+	$(call tile_view,WC,3_3_place,$(TILE_PLACED_VIEWS))
 
 # Each view waits for the one before, so the sessions never share the threads
-$(TILE_BUILD)/views/cdeq_tile_tt.lib: $(TILE_BUILD)/views/views.inputs $(TILE_BUILD)/views/cdeq_tile_ss.lib
-	cd $(TILE_ROOT) && VIEW_CORNER=TC TILE_BUILD=$(TILE_BUILD) NUM_CORES=$(TILE_THREADS) \
-		openroad -no_init -no_splash -exit -threads $(TILE_THREADS) -log $(TILE_BUILD)/logs/views_tt.log $(TILE_FLOW)/views.tcl
+$(TILE_PLACED_VIEWS)/cdeq_tile_tt.lib: $(TILE_PLACED_VIEWS)/views.inputs $(TILE_PLACED_VIEWS)/cdeq_tile_ss.lib
+	$(call tile_view,TC,3_3_place,$(TILE_PLACED_VIEWS))
 
-$(TILE_BUILD)/views/cdeq_tile_ff.lib: $(TILE_BUILD)/views/views.inputs $(TILE_BUILD)/views/cdeq_tile_tt.lib
-	cd $(TILE_ROOT) && VIEW_CORNER=BC TILE_BUILD=$(TILE_BUILD) NUM_CORES=$(TILE_THREADS) \
-		openroad -no_init -no_splash -exit -threads $(TILE_THREADS) -log $(TILE_BUILD)/logs/views_ff.log $(TILE_FLOW)/views.tcl
+$(TILE_PLACED_VIEWS)/cdeq_tile_ff.lib: $(TILE_PLACED_VIEWS)/views.inputs $(TILE_PLACED_VIEWS)/cdeq_tile_tt.lib
+	$(call tile_view,BC,3_3_place,$(TILE_PLACED_VIEWS))
 
 # Clock tree, global and detailed routing, fill
-.PHONY: tile-cts tile-global-route tile-route tile-final tile-gds tile-stage-paths
+.PHONY: tile-cts tile-global-route tile-route tile-eco tile-final tile-gds tile-stage-paths tile-all
 tile-cts: $(TILE_BUILD)/4_1_cts.odb
 tile-global-route: $(TILE_BUILD)/5_1_global_route.odb
 tile-route: $(TILE_BUILD)/5_2_route.odb
+tile-eco: $(TILE_BUILD)/6_final.odb
 tile-final: $(TILE_BUILD)/reports/final_timing.rpt
 tile-gds: $(TILE_BUILD)/final.gds
 tile-stage-paths: $(TILE_BUILD)/reports/stage_paths.tsv
+tile-all: tile-views tile-gds tile-final tile-stage-paths
 
 TILE_LATE = $(TILE_COMMON) $(TILE_FLOW)/corners.tcl
 
@@ -159,28 +167,66 @@ $(TILE_BUILD)/5_2_route.inputs: $(TILE_BUILD)/5_1_global_route.odb $(TILE_FLOW)/
 $(TILE_BUILD)/5_2_route.odb: $(TILE_BUILD)/5_2_route.inputs
 	$(call tile_stage,$(TILE_FLOW)/route.tcl)
 
-# Timing of the routed tile in both sign-off modes, extracted once
+# Extract the routed tile, repair what it misses, and extract the result again
+define tile_extract
+	cd $(TILE_ROOT) && TILE_STAGE=$(1) TILE_BUILD=$(TILE_BUILD) NUM_CORES=$(TILE_THREADS) \
+		openroad -no_init -no_splash -exit -threads $(TILE_THREADS) -log $(TILE_BUILD)/logs/$(1)_extract.log \
+		$(TILE_FLOW)/extract.tcl
+endef
+
+$(TILE_BUILD)/5_2_route.spef: $(TILE_BUILD)/5_2_route.odb $(TILE_FLOW)/extract.tcl
+	$(call tile_extract,5_2_route)
+
+$(TILE_BUILD)/6_final.inputs: $(TILE_BUILD)/5_2_route.odb $(TILE_BUILD)/5_2_route.spef $(TILE_FLOW)/eco.tcl \
+		$(TILE_SDC) $(TILE_LATE) tile-force
+	$(tile_hash)
+
+$(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/6_final.inputs
+	$(call tile_stage,$(TILE_FLOW)/eco.tcl)
+
+$(TILE_BUILD)/6_final.spef: $(TILE_BUILD)/6_final.odb $(TILE_FLOW)/extract.tcl
+	$(call tile_extract,6_final)
+
+# Timing of the final tile in both sign-off modes
 TILE_MODE_SDC = $(TILE_ROOT)/constraints/cdeq_tile_func.sdc $(TILE_ROOT)/constraints/cdeq_tile_shift.sdc
 
-$(TILE_BUILD)/reports/final.inputs: $(TILE_BUILD)/5_2_route.odb $(TILE_FLOW)/final_report.tcl $(TILE_SDC) \
-		$(TILE_MODE_SDC) $(TILE_LATE) tile-force
+$(TILE_BUILD)/reports/final.inputs: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.spef $(TILE_FLOW)/final_report.tcl \
+		$(TILE_SDC) $(TILE_MODE_SDC) $(TILE_LATE) tile-force
 	$(tile_hash)
 
 $(TILE_BUILD)/reports/final_timing.rpt: $(TILE_BUILD)/reports/final.inputs
 	@mkdir -p $(TILE_BUILD)/logs
-	rm -f $(TILE_BUILD)/5_2_route.spef
 	cd $(TILE_ROOT) && TILE_MODE=func TILE_BUILD=$(TILE_BUILD) NUM_CORES=$(TILE_THREADS) \
 		openroad -no_init -no_splash -exit -threads $(TILE_THREADS) -log $(TILE_BUILD)/logs/final_func.log $(TILE_FLOW)/final_report.tcl
 	cd $(TILE_ROOT) && TILE_MODE=shift TILE_BUILD=$(TILE_BUILD) NUM_CORES=$(TILE_THREADS) \
 		openroad -no_init -no_splash -exit -threads $(TILE_THREADS) -log $(TILE_BUILD)/logs/final_shift.log $(TILE_FLOW)/final_report.tcl
 	cat $(TILE_BUILD)/reports/final_timing_func.rpt $(TILE_BUILD)/reports/final_timing_shift.rpt > $@
 
-$(TILE_BUILD)/5_2_route.spef: $(TILE_BUILD)/reports/final_timing.rpt
-
 # Worst path of each pipeline stage at SS
-$(TILE_BUILD)/reports/stage_paths.tsv: $(TILE_BUILD)/5_2_route.spef $(TILE_ROOT)/scripts/stage_paths.tcl
+$(TILE_BUILD)/reports/stage_paths.tsv: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.spef $(TILE_ROOT)/scripts/stage_paths.tcl
 	cd $(TILE_ROOT) && TILE_BUILD=$(TILE_BUILD) NUM_CORES=$(TILE_THREADS) \
 		openroad -no_init -no_splash -exit -threads $(TILE_THREADS) -log $(TILE_BUILD)/logs/stage_paths.log scripts/stage_paths.tcl
+
+# Hand-off views of the final tile, one session for each corner
+TILE_VIEW_DIR = $(TILE_BUILD)/views
+TILE_HANDOFF = $(TILE_VIEW_DIR)/cdeq_tile.lef $(TILE_VIEW_DIR)/cdeq_tile_ss.lib $(TILE_VIEW_DIR)/cdeq_tile_tt.lib \
+	$(TILE_VIEW_DIR)/cdeq_tile_ff.lib $(TILE_VIEW_DIR)/cdeq_tile.v $(TILE_VIEW_DIR)/cdeq_tile.spef $(TILE_VIEW_DIR)/cdeq_tile.sdc
+
+tile-views: $(TILE_HANDOFF)
+
+$(TILE_VIEW_DIR)/views.inputs: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.spef $(TILE_FLOW)/views.tcl $(TILE_SDC) \
+		$(TILE_COMMON) tile-force
+	$(tile_hash)
+
+$(TILE_VIEW_DIR)/cdeq_tile_ss.lib $(TILE_VIEW_DIR)/cdeq_tile.lef $(TILE_VIEW_DIR)/cdeq_tile.v $(TILE_VIEW_DIR)/cdeq_tile.spef \
+		$(TILE_VIEW_DIR)/cdeq_tile.sdc &: $(TILE_VIEW_DIR)/views.inputs
+	$(call tile_view,WC,6_final,$(TILE_VIEW_DIR))
+
+$(TILE_VIEW_DIR)/cdeq_tile_tt.lib: $(TILE_VIEW_DIR)/views.inputs $(TILE_VIEW_DIR)/cdeq_tile_ss.lib
+	$(call tile_view,TC,6_final,$(TILE_VIEW_DIR))
+
+$(TILE_VIEW_DIR)/cdeq_tile_ff.lib: $(TILE_VIEW_DIR)/views.inputs $(TILE_VIEW_DIR)/cdeq_tile_tt.lib
+	$(call tile_view,BC,6_final,$(TILE_VIEW_DIR))
 
 # GDS from the routed DEF, streamed the way ORFS does, with a run-time .lyt whose LEF paths
 # count from the DEF's folder, because KLayout reads them from there
@@ -188,7 +234,7 @@ TILE_GDS_DIR = $(TILE_BUILD)/gds
 TILE_CELL_LEFS = $(filter-out %_SRAM_1x_220121a.lef,$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef))
 TILE_CELL_GDS = $(filter-out %_SRAM_220121a.gds,$(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds))
 
-$(TILE_GDS_DIR)/cdeq_tile.def: $(TILE_BUILD)/5_2_route.odb $(TILE_FLOW)/write_def.tcl
+$(TILE_GDS_DIR)/cdeq_tile.def: $(TILE_BUILD)/6_final.odb $(TILE_FLOW)/write_def.tcl
 	$(call tile_stage,$(TILE_FLOW)/write_def.tcl)
 
 $(TILE_GDS_DIR)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
