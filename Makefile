@@ -9,8 +9,14 @@ include flow/tile/tile.mk
 include flow/slice/slice.mk
 include flow/common/checks.mk
 
-# The slice reads the tile's placed views
+# The slice flow reads the routed tile's views, and the early run of the
+# synthesized slice the placed tile's, in a build folder of its own
+SLICE_EARLY_BUILD := $(ROOT)/build/slice_early
+ifeq ($(SLICE_BUILD),$(SLICE_EARLY_BUILD))
+slice-synth: tile-views-placed
+else
 slice-synth: tile-views
+endif
 
 .PHONY: test model-check cases cases-check bench mutants tile-function slice-function tile-early slice-early floorplan-check signoff help
 
@@ -52,8 +58,10 @@ slice-function:
 tile-early: tile-place
 	signoff run signoff/cdeq_tile.toml --early $(TILE_BUILD)/3_3_place.odb --out $(SIGNOFF_OUT)/tile_early
 
-slice-early: slice-synth
-	signoff run signoff/cdeq_slice.toml --early $(SLICE_BUILD)/synth.v --out $(SIGNOFF_OUT)/slice_early
+slice-early:
+	$(MAKE) --no-print-directory slice-synth SLICE_BUILD=$(SLICE_EARLY_BUILD) SLICE_TILE_VIEWS=$(TILE_BUILD)/views_placed
+	signoff run signoff/cdeq_slice.toml --early $(SLICE_EARLY_BUILD)/synth.v -D tile_views=build/tile/views_placed \
+		--out $(SIGNOFF_OUT)/slice_early
 
 # Floorplan and scan targets of the placed tile
 floorplan-check: tile-place

@@ -2,6 +2,10 @@ include = "signoff/cdeq_slice.limits.toml"
 design = "designs/cdeq_slice.json"
 patience = 4
 
+# Tile views: the routed tile's, or the placed tile's for an early run
+[vars]
+tile_views = "build/tile/views"
+
 [files]
 synth = "build/slice/synth.v"
 
@@ -17,8 +21,8 @@ sdc = ["constraints/cdeq_slice_shift.sdc"]
 # Lane tile, hardened
 [[macro]]
 name = "cdeq_tile"
-lef = "build/tile/views/cdeq_tile.lef"
-lib = { slow = "build/tile/views/cdeq_tile_ss.lib", typical = "build/tile/views/cdeq_tile_tt.lib", fast = "build/tile/views/cdeq_tile_ff.lib" }
+lef = "$tile_views/cdeq_tile.lef"
+lib = { slow = "$tile_views/cdeq_tile_ss.lib", typical = "$tile_views/cdeq_tile_tt.lib", fast = "$tile_views/cdeq_tile_ff.lib" }
 
 # Resets
 [[crossing]]
