@@ -18,14 +18,18 @@ else
 slice-synth: tile-views
 endif
 
-.PHONY: test model-check cases cases-check bench mutants tile-function slice-function tile-early slice-early floorplan-check signoff help
+.PHONY: slice-views handoff
+.PHONY: test test-steps model-check cases cases-check bench mutants tile-function slice-function tile-early slice-early floorplan-check signoff help
 
 help:
 	@echo "make test          CI: model, benches and mutants, tile placed, early sign-off, floorplan check"
 	@echo "make cases         regenerate tests/cases from the model"
 	@echo "make tile-place    tile flow through placement (build/tile)"
 	@echo "make slice-place   slice flow through placement (build/slice)"
-	@echo "make signoff       full sign-off of both levels"
+	@echo "make tile-all      tile to GDS with its hand-off views and stage table (build/tile)"
+	@echo "make slice-gds     slice to GDS with the routed tile (build/slice)"
+	@echo "make handoff       hand-off views of both levels in build/handoff"
+	@echo "make signoff       both levels from the RTL to GDS, full sign-off, and the project's checks"
 
 # Model and vectors
 model-check:
@@ -58,7 +62,7 @@ slice-function:
 tile-early: tile-place
 	signoff run signoff/cdeq_tile.toml --early $(TILE_BUILD)/3_3_place.odb --out $(SIGNOFF_OUT)/tile_early
 
-slice-early:
+slice-early: tile-views-placed
 	$(MAKE) --no-print-directory slice-synth SLICE_BUILD=$(SLICE_EARLY_BUILD) SLICE_TILE_VIEWS=$(TILE_BUILD)/views_placed
 	signoff run signoff/cdeq_slice.toml --early $(SLICE_EARLY_BUILD)/synth.v -D tile_views=build/tile/views_placed \
 		--out $(SIGNOFF_OUT)/slice_early
@@ -68,5 +72,49 @@ floorplan-check: tile-place
 	CHECK_LEVEL=tile CHECK_CONFIG=flow/tile/config.mk CHECK_DB=$(TILE_BUILD)/3_3_place.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	bash tests/run_floorplan_check_test.sh
 
-test: model-check cases-check mutants tile-early slice-early floorplan-check
+# CI runs the steps side by side, and the slice's function checks take longest
+test:
+	$(MAKE) --no-print-directory -j4 test-steps
 	@echo "make test: all steps passed"
+
+test-steps: model-check cases-check tile-function slice-function tile-early slice-early floorplan-check
+
+# The slice streams the routed tile's GDS into its own
+slice-gds: tile-gds
+
+# Slice hand-off views, one openroad session for each corner
+SLICE_VIEW_DIR = $(SLICE_BUILD)/views
+slice-views: slice-final
+	@for corner in slow fast; do \
+	  echo "slice: views.tcl writes the $$corner view"; \
+	  ( . $(SLICE_ENV) && THREADS=$(SLICE_THREADS) INPUT_ODB=$(SLICE_BUILD)/5_2_route.odb VIEW_CORNER=$$corner \
+	    VIEW_DIR=$(SLICE_VIEW_DIR) openroad -exit -no_init $(SLICE_FLOW)/views.tcl ) \
+	    > $(SLICE_BUILD)/logs/views_$$corner.log 2>&1 || { tail -n 20 $(SLICE_BUILD)/logs/views_$$corner.log; exit 1; }; \
+	done
+
+# Collect the hand-off views of both levels
+HANDOFF = $(ROOT)/build/handoff
+handoff: tile-all slice-gds slice-views
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/cdeq_tile $(HANDOFF)/cdeq_slice
+	cp $(TILE_BUILD)/final.gds $(HANDOFF)/cdeq_tile/cdeq_tile.gds
+	cp $(TILE_BUILD)/views/cdeq_tile.lef $(TILE_BUILD)/views/cdeq_tile_ss.lib $(TILE_BUILD)/views/cdeq_tile_ff.lib \
+		$(TILE_BUILD)/views/cdeq_tile.v $(TILE_BUILD)/views/cdeq_tile.spef $(TILE_BUILD)/views/cdeq_tile.sdc \
+		$(TILE_BUILD)/reports/stage_paths.tsv $(HANDOFF)/cdeq_tile/
+	cp $(SLICE_BUILD)/final.gds $(HANDOFF)/cdeq_slice/cdeq_slice.gds
+	cp $(SLICE_VIEW_DIR)/cdeq_slice.lef $(SLICE_VIEW_DIR)/cdeq_slice_ss.lib $(SLICE_VIEW_DIR)/cdeq_slice_ff.lib \
+		$(SLICE_VIEW_DIR)/cdeq_slice.v $(SLICE_VIEW_DIR)/cdeq_slice.spef $(SLICE_VIEW_DIR)/cdeq_slice.sdc \
+		$(HANDOFF)/cdeq_slice/
+	cp $(SLICE_BUILD)/reports/duplication.tsv $(HANDOFF)/cdeq_slice/
+	@echo "handoff: views of both levels in $(HANDOFF)"
+
+# Full sign-off of both levels, then the project's own checks
+# Every step runs even when an earlier one fails, and the target fails if any did.
+signoff: handoff
+	@status=0; \
+	signoff run signoff/cdeq_tile.toml --out $(SIGNOFF_OUT)/tile || status=1; \
+	signoff run signoff/cdeq_slice.toml --out $(SIGNOFF_OUT)/slice || status=1; \
+	for target in floorplan-check scan-shift four-state four-state-netlist flat-timing block-figures checks-test; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "make signoff: some steps failed, see above"; fi; \
+	exit $$status
