@@ -18,7 +18,7 @@ else
 slice-synth: tile-views
 endif
 
-.PHONY: slice-views handoff
+.PHONY: slice-views handoff flat-timing-estimated
 .PHONY: test test-steps model-check cases cases-check bench mutants tile-function slice-function tile-early slice-early floorplan-check signoff help
 
 help:
@@ -106,6 +106,16 @@ handoff: tile-all slice-gds slice-views
 		$(HANDOFF)/cdeq_slice/
 	cp $(SLICE_BUILD)/reports/duplication.tsv $(HANDOFF)/cdeq_slice/
 	@echo "handoff: views of both levels in $(HANDOFF)"
+
+# Flat timing ahead of the slice's detailed route, with its parasitics estimated
+# from the global routes and the tiles from their sign-off run
+SLICE_ESTIMATED = $(SLICE_BUILD)/estimated
+flat-timing-estimated:
+	( . $(SLICE_ENV) && PROJECT_DIR=$(ROOT) THREADS=$(SLICE_THREADS) INPUT_ODB=$(SLICE_BUILD)/5_1_global_route.odb \
+	  VIEW_DIR=$(SLICE_ESTIMATED) openroad -exit -no_init scripts/slice_estimated_views.tcl ) > $(SLICE_BUILD)/logs/estimated.log 2>&1
+	FLAT_WORK=$(ROOT)/build/checks/flat_timing_estimated FLAT_SLICE_NETLIST=$(SLICE_ESTIMATED)/cdeq_slice_estimated.v \
+	  FLAT_SLICE_SPEF_SS=$(SLICE_ESTIMATED)/cdeq_slice_estimated.spef FLAT_SLICE_SPEF_FF=$(SLICE_ESTIMATED)/cdeq_slice_estimated.spef \
+	  FLAT_JOBS=$(CHECKS_THREADS) scripts/flat_timing.sh $(CHECKS_TILE_SIGNOFF) $(CHECKS_SLICE_SIGNOFF)
 
 # Full sign-off of both levels, then the project's own checks
 # Every step runs even when an earlier one fails, and the target fails if any did.
