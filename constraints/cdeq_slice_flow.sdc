@@ -93,6 +93,15 @@ if {![info exists ::scan_en_held] || !$::scan_en_held} {
     set_multicycle_path -setup 4 -from [get_ports scan_en]
     # Keep the hold check of the scan_en paths at the launch edge.
     set_multicycle_path -hold 3 -from [get_ports scan_en]
+    # scan_en also enables the cfg_clk chain, so it is referenced to cfg_clk as well, and each
+    # register's enable is timed against its own clock only. A core_clk launch against a cfg_clk
+    # capture has no common period and gave a hold check 8 ns off.
+    set_input_delay {*}$cfg_outside -max 1600 -add_delay [get_ports scan_en]
+    set_input_delay {*}$cfg_outside -min 0 -add_delay [get_ports scan_en]
+    # The enable of the core_clk registers never counts from a cfg_clk edge.
+    set_false_path -from [get_clocks cfg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+    # The enable of the cfg_clk registers never counts from a core_clk edge.
+    set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks cfg_clk]
 }
 
 # Asynchronous resets

@@ -4,6 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. The first
 review gave rows 1 to 8, and a second review of the plan gave rows 9 to 13.
+Rows 14 to 20 come from the review of the slice floorplan change that moved
+the pass-through into a band north of the tiles.
 Each row names the failing case, the fix now in the specification and the test
 or run that covers it. Bench runs are named by their ``+test`` argument. A flow
 or sign-off run that has not been made yet is marked as such.
@@ -164,3 +166,66 @@ or sign-off run that has not been made yet is marked as such.
      - The slice analysis applies each tile's own TT workload current at its
        feed points and checks the total against 16 tiles plus the top.
      - slice power and IR-drop analysis after slice routing (not yet run)
+   * - 14
+     - The pass-through band is sized from raw tracks. In 24.24 um the supply
+       stacks block 168 of 505 M4 tracks and 17 of 378 M6 tracks, and the
+       router's 0.25 adjustment leaves 524 tracks for 640 bits. With M2 held
+       back in the band, global route overflowed by 495 and 236 bits missed
+       setup, the worst by 477 ps.
+     - high
+     - The global route stage lifts the M4 and M6 adjustment in the band and
+       routes the pass-through on M4 to M7 only. Sizing the band from free
+       tracks (about 30 um) or leaving the slice's M5 stripes out of the band
+       is not done yet.
+     - slice route 1, global route (overflow and pass-through slack in the run
+       record)
+   * - 15
+     - Pass-through repeaters at 205 um spans on M4 miss setup even without
+       M2: the 112 bits that run mostly on M4 reached -54 ps at global route.
+     - high
+     - The repeaters are spaced evenly, six for each bit at most 160 um apart.
+       Moving stage 1 into the band was proposed and is not done.
+     - slice route 1, global route
+   * - 16
+     - The configuration runs through up to 8 BUFx12f in series to lanes 0
+       and 15, -39.6 ps at global route, while placement read +227 ps, so
+       the duplication stage does not see it.
+     - medium
+     - Partly fixed. The configuration now gets one BUFx12f for each pair of
+       tiles, which halves the chain. Copies of the active bank at the
+       quarter points of the strip were proposed and are not built.
+     - slice route 1, global route (configuration slack)
+   * - 17
+     - The strip's track check counts only the south-pin nets (579). With the
+       171 configuration nets along the strip the worst cut takes 63% of the
+       usable tracks against the 50% rule.
+     - medium
+     - Open. The floorplan script reports the figure with the configuration
+       in, but does not size the strip from it.
+     - slice floorplan log (strip figures in the run record)
+   * - 18
+     - The requirements have the pass-through share M6 and M7 above the tiles
+       with the distribution. After the change M6 over the tiles carries only
+       the 64 tile scan wires. The physical track count (1,643 after the stack
+       limit, against 876 nets) would allow the plan, and the cause is the
+       router's model of M6 above the tile's full M5 obstruction.
+     - high
+     - Kept as a deviation from the plan, with this row as its record. A tile
+       abstract with its real M5 shapes, which might restore the router's M6
+       capacity, has not been tried.
+     - slice congestion study and slice route 1
+   * - 19
+     - ``scan_en`` reaches the far tiles 3.3 ns after its 1.6 ns input delay,
+       -1,463 ps against the 4 ns shift period at global route. Sign-off holds
+       ``scan_en`` by case analysis, so no sign-off check sees this path.
+     - medium
+     - The slice flow now builds a ``scan_en`` tree of BUFx16f with 32 loads
+       each (133 cells). Its shift timing with ``scan_en`` free has not been
+       read since.
+     - slice route 1 (flow's timing with ``scan_en`` free), not yet read
+   * - 20
+     - The slice has 21,398 to 22,327 cells of its own against the planned
+       12,000, most of them repeaters.
+     - low
+     - Open. The count stays under the 24,000 ceiling.
+     - slice placement 2 and slice route 1

@@ -675,7 +675,11 @@ and nothing else.
 
 ::
 
-    north strip: out_valid, out_data (lane j above tile j)
+    north edge: out_valid, out_data (lane j above tile j)
+   +-----------------------------------------------------------+
+   | pass-through band: 640 bits west to east, repeaters       |
+   +-----------------------------------------------------------+
+   | output buffers above each tile                            |
    +------+----+------+----+------+-- ... --+----+------+------+
    | west |    | tile |    | tile |         |    | tile | east |
    | reg  | ch |  0   | ch |  1   |         | ch |  15  | pt   |
@@ -684,10 +688,10 @@ and nothing else.
    | st 1 |    |      |    |      |         |    |      |      |
    +------+----+------+----+------+-- ... --+----+------+------+
    | south strip: input registers and copies,                  |
-   | staging and active banks, swap controller,                |
-   | core reset synchronizer                                   |
+   | staging and active banks, configuration repeaters,        |
+   | swap controller, core reset synchronizer, clock trunk     |
    +-----------------------------------------------------------+
-    south: in_valid, in_data (sample n under its lanes), core_clk
+    south edge: in_valid, in_data (sample n under its lanes), core_clk
 
 .. list-table:: Slice regions
    :header-rows: 1
@@ -700,34 +704,43 @@ and nothing else.
      - 40 to 60 um high, whole width
      - 769 input port registers and any copies, staging and active banks
        (342 flops at six clusters), swap controller, core reset synchronizer,
-       window repeaters. About 1,100 flops and 5,000 small cells take about
-       2% of its area at 40 um, so its height is set by the tracks below
+       window and configuration repeaters, the core clock trunk. About 1,100
+       flops and 5,000 small cells take about 2% of its area at 40 um, so its
+       height is set by the tracks below
    * - west column
      - 20 um wide
      - register port, status logic, shadow bank, ``cfg_clk`` logic, pass-through
-       stage 1 (640 flops), scan port buffers. About 900 scan flops take about
-       330 um\ :sup:`2` of its 3,040 um\ :sup:`2`, and the rest serves the
-       turn of 640 pass-through bits from the west pins to M6
+       stage 1 (640 flops), scan port buffers
    * - east column
      - 20 um wide
      - pass-through stage 2 (640 flops) and its output buffers
-   * - north strip
+   * - output strip
      - 6 um high
      - output port buffers, lane *j* above tile *j*
+   * - pass-through band
+     - about 24 um high, whole width
+     - the 640 pass-through bits and their repeaters, on M4 and every second
+       M6 track
 
-With the strip at 40 um the die is about 20 + 1,008 + 20 = 1,048 um wide and
-40 + 106 + 6 = 152 um high. Each 10 um added to the strip adds 10 um to the
-height.
+The floorplan script sizes the band from the 640 bits at one bit on every M4
+track and every second M6 track, which gives 23.76 um on the placement grid.
+With the south strip at 42.12 um the die is 1,124.3 um wide and 191.2 um high.
 
 Input pins are spread along the south edge in sample order, so each sample's
 register sits near the middle of the lanes that use it and drives a repeated
 line of at most about 500 um each way. The window distribution runs
 horizontally in the strip on M4 and M6 and rises straight into the tiles' south
-pins. The active bank is placed at the middle of the strip, so each of its
-outputs also runs at most about 500 um each way. Its 171 bits rise through the
-middle channel, run east and west on M6 over the tiles and drop in the channel
-west of each tile to the tile's west pins. The pass-through runs west to east
-on M6 over the tiles.
+pins. The active bank is placed at the middle of the strip. Its 171 bits run
+east and west along the strip's top rows and rise in the channel west of each
+tile to the tile's west pins. The pass-through runs west to east in its band,
+and M6 over the tiles carries only the tiles' scan wires.
+
+The pass-through and the configuration were first planned on M6 over the
+tiles, next to each other. The global router keeps only a third of the M6
+tracks above a tile's M5 obstruction (622 across a tile against the 876 nets
+placed there), so that plan overflowed. The band moves the pass-through off
+the tiles for 24 um of die height, and the change was reviewed like the plan
+(see the design review, rows 14 to 20).
 
 .. list-table:: Track budgets (ASAP7 pitches of 48 nm on M4 and M5, 64 nm on M6 and M7)
    :header-rows: 1
@@ -738,26 +751,26 @@ on M6 over the tiles.
      - Usable
      - Demand
      - Fill
-   * - strip, worst cut between tiles, M4 and M6 in 40 um
-     - 833 + 625
-     - about 1,250
-     - 512 window bits, 2 control bits
-     - 41%
-   * - over the tiles, M6 in 106 um
-     - 1,656
-     - 1,490
-     - 640 pass-through, 171 configuration, 64 tile scan wires
-     - 59%
-   * - over one tile, M7 in 53 um
-     - 828
-     - 745
-     - short vertical links only
-     - reserve
-   * - middle channel, M5 and M7 in 10 um
-     - 208 + 156
-     - 364
-     - 171 configuration rises
-     - 47%
+   * - strip, worst cut between tiles, M4 and M6 in 42 um
+     - 877 + 658
+     - about 1,199
+     - 512 window bits, 2 control bits, 171 configuration
+     - 63% (floorplan script)
+   * - pass-through band, M4 and every second M6 track in 24 um
+     - 495 + 186
+     - 681 with the router's adjustment lifted in the band
+     - 640 pass-through
+     - 94%
+   * - over the tiles, M6 in 117 um
+     - 1,826
+     - 622 in the router's model
+     - 64 tile scan wires
+     - 10%
+   * - channel, M5 and M7 in 10 um
+     - 204 + 153
+     - about 340
+     - 171 configuration drops
+     - 50%
 
 The worst cut in the strip lies between tiles 7 and 8. Sample *n* is used by
 lanes *n* - 32 to *n*, so samples 8 to 39 have loads on both sides of that cut,
@@ -767,7 +780,8 @@ and the pin access of the strip's own cells. Every register copy adds its input
 net to the cuts that it crosses, so the floorplan script counts the wires at
 the worst cut with the copies in and sets the strip height from 40 um up to
 60 um to keep that cut at or below 50% of the usable tracks, about 31 tracks
-per um. The usable M6 and M7 counts over the tiles are 90% of the raw counts,
+per um. The count does not yet include the configuration along the strip,
+which takes the cut to 63%. The usable M6 and M7 counts over the tiles are 90% of the raw counts,
 because the power via stacks may take at most 10%.
 
 Clocking
@@ -962,11 +976,19 @@ Both benches run in Verilator and Icarus.
        first window after the release
 
 Sign-off is the installed ``signoff`` command, configured for each level. In CI
-it runs the lock, design and bench checks at both levels, with mutants, and its
-early checks on each level's placed database or synthesized netlist. The
+it runs the lock, design and bench checks at both levels, with mutants and
+coverage, and its early checks on each level's placed database or synthesized netlist. The
 project's own scripts cover what the command does not measure, namely a scan
 shift simulation through every chain, a four-state Icarus run in which no
 control output is unknown after reset, flat timing of the whole slice, the
 SLVT share, the floorplan and scan targets of the placed design, the per-stage
 table of worst path delays of the routed tile at SS, and the duplication
 table. The measured figures stand in the run records and the README, not here.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen as it stands at commit 497caf4, the last
+commit that changed ``rtl/``. A later change to the RTL needs a reason from a
+report, a review finding or a failing test, and is made as an ECO: a patch in
+``eco/`` that make applies to a copy, so that the frozen design still rebuilds.

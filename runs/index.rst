@@ -90,3 +90,13 @@ fill. The record of each run is linked in the first column.
      - 1,543 (router)
      - 27,915
      - 3,972
+   * - `Slice route 1 <slice_route.rst>`_
+     - slice
+     - detailed route, first iteration
+     - -61.5 (pass-through, at global route)
+     - -9,472.5 (scan ports included)
+     - -250.8 (FF, tile 0 window pins)
+     - 0
+     - 21,082 (router, first iteration)
+     - 22,327 own, 16 tiles
+     - not recorded

@@ -221,4 +221,10 @@ dict for {original members} $family {
 close $table
 puts "duplicate: $copies copies of [dict size $family] registers, table in $::env(REPORTS)/duplication.tsv"
 
+# Take out the measuring buffers
+# Placement buffers every net afresh, the scan enable through its own tree.
+if {[llength $added] > 0} {
+  remove_buffers {*}$added
+}
+
 write_db $::env(STAGE_ODB)

@@ -191,21 +191,35 @@ if {$strip == 0} {
 }
 note "south strip [um $strip] um: $m4_tracks M4 and $m6_tracks M6 usable tracks,\
   [format %.0f [expr {100.0 * $strip_demand / $usable}]]% taken by the distribution"
+
+# Report the configuration along the strip
+# The active configuration runs along the strip's top rows to each channel,
+# outside the window distribution's budget.
+note "with the $config_nets configuration nets along the strip:\
+  [format %.0f [expr {100.0 * ($strip_demand + $config_nets) / $usable}]]% of the usable tracks"
 set tile_y [expr {$margin_y + $strip}]
 
 # Size the north strip
-set north_height [expr {round(6.0 * $dbu)}]
+# The output buffers take 6 um above the tiles, and the pass-through band runs
+# above them on every M4 track and every second M6 track. M6 over the tiles
+# can't carry it, because the router keeps only a third of those tracks above
+# the tiles' M5 obstruction.
+set pass_through [llength [get_ports pt_out_data*]]
+set output_height [expr {round(6.0 * $dbu)}]
+set band_tracks_per_um [expr {double($dbu) / $m4_pitch + double($dbu) / (2 * $m6_pitch)}]
+set pass_band [expr {round(ceil($pass_through / $band_tracks_per_um) * $dbu)}]
+set pass_band [expr {($pass_band + $y_grid - 1) / $y_grid * $y_grid}]
+set north_height [expr {$output_height + $pass_band}]
 set core_height [expr {$strip + $tile_height + $north_height}]
 set core_height [expr {($core_height + $row_height - 1) / $row_height * $row_height}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 note "north strip [um [expr {$core_height + $margin_y - $tile_y - $tile_height}]] um"
 note "die [um $die_width] x [um $die_height] um"
 
-# Report the tracks over the tiles
-set pass_through [llength [get_ports pt_out_data*]]
+# Report the tracks of the band and over the tiles
 set tile_m6_tracks [expr {$tile_height / $m6_pitch}]
-note "over the tiles: $pass_through pass-through, $config_nets configuration and $tile_scan_nets\
-  tile scan nets against $tile_m6_tracks M6 tracks"
+note "pass-through band [um $pass_band] um for $pass_through nets"
+note "over the tiles: $tile_scan_nets tile scan nets against $tile_m6_tracks M6 tracks"
 
 # Make the die, rows and tracks
 initialize_floorplan \

@@ -133,18 +133,29 @@ dict for {lane inst} $tiles {
 }
 puts "north: $north_count pins on M5 above their tiles"
 
-# Place the pass-through on the west and east edges
-# Each bit enters and leaves on the same M6 track, centred on the tile row, where
-# it crosses the slice.
+# Place the pass-through on the west and east edges in the north strip
+# Each bit enters and leaves on the same track above the output buffers, on
+# every M4 track and every second M6 track.
 set pass_width [llength [get_ports pt_in_data*]]
-set pass_gap [expr {2 * [pitch M6]}]
-set pass_y [track M6 [expr {($tile_bottom + $tile_top - ($pass_width - 1) * $pass_gap) / 2}]]
-for {set bit 0} {$bit < $pass_width} {incr bit} {
-  set y [expr {$pass_y + $bit * $pass_gap}]
-  place "pt_in_data\[$bit\]" M6 [$die xMin] $y
-  place "pt_out_data\[$bit\]" M6 [$die xMax] $y
+set band_bottom [expr {$tile_top + round(6.0 * $dbu)}]
+set band_top [[$block getCoreArea] yMax]
+set positions {}
+for {set y [track M4 $band_bottom]} {$y < $band_top} {incr y [pitch M4]} {
+  lappend positions [list $y M4]
 }
-puts "west and east: $pass_width pass-through pins each on M6, [um $pass_gap] um apart"
+for {set y [track M6 $band_bottom]} {$y < $band_top} {incr y [expr {2 * [pitch M6]}]} {
+  lappend positions [list $y M6]
+}
+set positions [lsort -integer -index 0 $positions]
+if {[llength $positions] < $pass_width} {
+  error "the north band has [llength $positions] pin tracks for $pass_width pass-through bits"
+}
+for {set bit 0} {$bit < $pass_width} {incr bit} {
+  lassign [lindex $positions $bit] y layer
+  place "pt_in_data\[$bit\]" $layer [$die xMin] $y
+  place "pt_out_data\[$bit\]" $layer [$die xMax] $y
+}
+puts "west and east: $pass_width pass-through pins each on M4 and M6 in the north strip"
 
 # Place the register port, resets, clock and scan on the west edge beside the south strip
 set names {}

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $::env(PROJECT_DIR)/flow/common/scan.tcl
+source $::env(PROJECT_DIR)/flow/common/fanout.tcl
 slice_read $::env(INPUT_ODB)
 slice_constrain
 set block [ord::get_db_block]
@@ -24,69 +25,22 @@ scan_stitch cfg_clk {scan_in[36]} {scan_out[36]} $first_stages
 # Remove the buffers that tied the chain outputs low in the netlist
 eliminate_dead_logic
 
-# Collect the areas that new cells may join
-# Each region is an area, and so are the channels and the north strip, which
-# belong to no region.
-set core [$block getCoreArea]
-set tile_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend tile_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-set tile_boxes [lsort -integer -index 0 $tile_boxes]
-set areas {}
-foreach region [$block getRegions] {
-  foreach box [$region getBoundaries] {
-    lappend areas [list [lindex [$region getGroups] 0] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-for {set index 1} {$index < [llength $tile_boxes]} {incr index} {
-  lassign [lindex $tile_boxes [expr {$index - 1}]] x0 y0 x1 y1
-  lassign [lindex $tile_boxes $index] x2 y2 x3 y3
-  lappend areas [list NULL $x1 $y0 $x2 $y1]
-}
-lappend areas [list NULL [lindex $tile_boxes 0 0] [lindex $tile_boxes 0 3] [lindex $tile_boxes end 2] [$core yMax]]
+# Place the pass-through and configuration repeaters
+source [file join [file dirname [info script]] repeaters.tcl]
 
-# Move each new cell into the nearest area
-# Port buffers and repeaters join no group by themselves, and the legalizer
-# keeps cells without a group out of every region. A new cell therefore joins
-# the region nearest to it, unless a channel or the north strip is nearer, and
-# moves into it. Repeaters that repair put over a tile would otherwise be too far
-# from a free row for the legalizer.
-proc place_in_areas {} {
-  set adopted 0
-  set free 0
-  foreach inst [$::block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
-    if {[$inst getPlacementStatus] in {FIXED FIRM LOCKED}} continue
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set nearest {}
-    foreach area $::areas {
-      lassign $area group x0 y0 x1 y1
-      set dx [expr {max($x0 - $x, 0, $x - $x1)}]
-      set dy [expr {max($y0 - $y, 0, $y - $y1)}]
-      lappend nearest [expr {hypot($dx, $dy)}]
-    }
-    set index [lindex [lsort -real -indices $nearest] 0]
-    lassign [lindex $::areas $index] group x0 y0 x1 y1
-    set width [expr {[$box xMax] - [$box xMin]}]
-    set height [expr {[$box yMax] - [$box yMin]}]
-    set new_x [expr {min(max([$box xMin], $x0), $x1 - $width)}]
-    set new_y [expr {min(max([$box yMin], $y0), $y1 - $height)}]
-    $inst setLocation $new_x $new_y
-    if {$group ne "NULL"} {
-      $group addInst $inst
-      incr adopted
-    } else {
-      incr free
-    }
+# Drive scan enable through a placed tree
+# Left to repair, its 2,600 loads along the 1.1 mm row get one long chain of
+# buffers.
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set enable_net [[$inst findITerm SE] getNet]
+    break
   }
-  puts "place: $adopted new cells joined a region, $free stay in channels or the north strip"
 }
+fanout_tree [$enable_net getName] BUFx16f_ASAP7_75t_L 32
+
+# Collect the areas that new cells may join
+source [file join [file dirname [info script]] areas.tcl]
 
 # Buffer the outputs and the chain inputs, and repair slew, capacitance and fanout
 # The other inputs were buffered before placement. Repair runs again after the
@@ -149,6 +103,57 @@ puts "place: [llength $tile_spans] tiles fixed, upright and on the grid, channel
 # Stop on an open supply or an unconstrained endpoint
 check_supplies_strict VDD VSS
 check_setup_strict
+
+# Trace every chain from its scan_out back to its scan_in
+# A chain passes buffers, inverters and, for ports 0 to 31, one tile. It must
+# keep to one clock and reach its own scan_in.
+proc scan_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+set chain_report [open $::env(REPORTS)/scan_chains.txt w]
+puts $chain_report "chain\tflops\ttile\tclock"
+for {set chain 0} {$chain < [llength [get_ports scan_out*]]} {incr chain} {
+  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set flops 0
+  set tile -
+  set clocks {}
+  while {[llength [$net getBTerms]] == 0 || [[lindex [$net getBTerms] 0] getIoType] ne "INPUT"} {
+    set driver [scan_driver $net]
+    if {$driver eq "NULL"} {
+      error "scan chain $chain is open at net [$net getName]"
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set tile [string map {\\ {}} [$inst getName]]
+      lappend clocks [get_full_name [get_property [get_pins [$inst getName]/core_clk] clocks]]
+      set pin [string map {scan_out scan_in} [[$driver getMTerm] getName]]
+      set net [[$inst findITerm $pin] getNet]
+    } elseif {[string match SDFH* [$master getName]]} {
+      incr flops
+      lappend clocks {*}[get_full_name [get_property [get_pins [$inst getName]/CLK] clocks]]
+      set net [[$inst findITerm SI] getNet]
+    } else {
+      set net [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+    }
+  }
+  set start [[lindex [$net getBTerms] 0] getName]
+  if {$start ne "scan_in\[$chain\]"} {
+    error "scan chain $chain starts at $start"
+  }
+  set clocks [lsort -unique $clocks]
+  if {[llength $clocks] > 1} {
+    error "scan chain $chain mixes the clocks $clocks"
+  }
+  puts $chain_report "$chain\t$flops\t$tile\t$clocks"
+}
+close $chain_report
+puts "place: [llength [get_ports scan_out*]] scan chains traced, table in $::env(REPORTS)/scan_chains.txt"
 
 write_db $::env(STAGE_ODB)
 

@@ -25,6 +25,27 @@ foreach inst [$block getInsts] {
 # the inputs of the slice's own chains, are buffered once the chains are stitched.
 buffer_ports -inputs
 
+# Make the sample and pass-through port buffers delay cells
+# Their budgets count from the registers' mean clock arrival, so the 5%
+# derates on about 650 ps of insertion leave each port register some 100 ps
+# of hold to find at SS and 40 ps at FF. An HB4 in place of the port buffer
+# gives that in one cell, where hold repair added one or two more to each of
+# the 1,408 ports and crowded the west column.
+set port_delay_cell [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+set swapped 0
+foreach pattern {in_data* pt_in_data*} {
+  foreach port [get_ports $pattern] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        [$iterm getInst] swapMaster $port_delay_cell
+        incr swapped
+      }
+    }
+  }
+}
+puts "regions: $swapped sample and pass-through port buffers made HB4 delay cells"
+
 # Assign the named logic
 # Input port registers go to the south strip, and the banks and the core reset
 # synchronizer to its middle. The register port, cfg_clk logic and first

@@ -20,7 +20,8 @@ SLICE_RTL = $(sort $(wildcard $(SLICE_PROJECT)/rtl/cdeq_slice*.v)) \
   $(SLICE_PROJECT)/rtl/cdeq_sync2.v $(SLICE_PROJECT)/rtl/cdeq_reset_sync.v \
   $(SLICE_PROJECT)/rtl/cdeq_defines.vh
 SLICE_TILE = $(SLICE_TILE_VIEWS)/cdeq_tile.lef $(SLICE_TILE_VIEWS)/cdeq_tile_ss.lib
-SLICE_COMMON = $(SLICE_PROJECT)/flow/common/checks.tcl $(SLICE_PROJECT)/flow/common/scan.tcl
+SLICE_COMMON = $(SLICE_PROJECT)/flow/common/checks.tcl $(SLICE_PROJECT)/flow/common/scan.tcl \
+  $(SLICE_PROJECT)/flow/common/fanout.tcl
 SLICE_SETUP = $(SLICE_FLOW)/setup.tcl $(SLICE_COMMON) $(SLICE_SDC) $(SLICE_TILE) $(SLICE_ENV)
 
 # Hash the content of a list of files
@@ -54,8 +55,10 @@ slice-env:
 	@$(SLICE_ORFS) print-LIB_FILES print-SET_RC_TCL print-PLATFORM_DIR print-PLACE_SITE \
 	  print-TAP_CELL_NAME print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER \
 	  print-MIN_CLK_ROUTING_LAYER print-PLACE_DENSITY print-DONT_USE_CELLS \
+	  print-BC_NLDM_LIB_FILES print-PLATFORM_TCL print-FILL_CELLS print-RCX_RULES \
 	  | sed -E "s/^([A-Z_]+): *(.*)$$/export \1='\2'/" > $(SLICE_ENV).new
-	@{ echo "export PROJECT_DIR='$(SLICE_PROJECT)'"; \
+	@{ echo "export FAST_LIB_FILES=\"\$$BC_NLDM_LIB_FILES $(SLICE_TILE_VIEWS)/cdeq_tile_ff.lib\""; \
+	   echo "export PROJECT_DIR='$(SLICE_PROJECT)'"; \
 	   echo "export REPORTS='$(SLICE_BUILD)/reports'"; \
 	   echo "export SDC_FILE='$(SLICE_SDC)'"; \
 	   echo "export SYNTH_ODB='$(SLICE_RESULTS)/1_synth.odb'"; } >> $(SLICE_ENV).new
@@ -90,4 +93,63 @@ slice-floorplan: slice-synth
 slice-place: slice-floorplan
 	$(call slice_stage,$(SLICE_BUILD)/3_1_global_place.odb,$(SLICE_FLOW)/global_place.tcl,$(SLICE_BUILD)/2_5_regions.odb,$(SLICE_SETUP))
 	$(call slice_stage,$(SLICE_BUILD)/3_2_duplicate.odb,$(SLICE_FLOW)/duplicate.tcl,$(SLICE_BUILD)/3_1_global_place.odb,$(SLICE_SETUP))
-	$(call slice_stage,$(SLICE_BUILD)/3_3_place.odb,$(SLICE_FLOW)/place.tcl,$(SLICE_BUILD)/3_2_duplicate.odb,$(SLICE_SETUP))
+	$(call slice_stage,$(SLICE_BUILD)/3_3_place.odb,$(SLICE_FLOW)/place.tcl,$(SLICE_BUILD)/3_2_duplicate.odb,$(SLICE_SETUP) $(SLICE_FLOW)/repeaters.tcl $(SLICE_FLOW)/areas.tcl)
+
+# Clock tree, global and detailed routing, fill, timing and GDS
+.PHONY: slice-cts slice-global-route slice-route slice-final slice-gds
+
+SLICE_LATE = $(SLICE_SETUP) $(SLICE_TILE_VIEWS)/cdeq_tile_ff.lib $(SLICE_FLOW)/areas.tcl $(SLICE_FLOW)/hold_trim.tcl
+SLICE_MODE_SDC = $(SLICE_PROJECT)/constraints/cdeq_slice_func.sdc $(SLICE_PROJECT)/constraints/cdeq_slice_shift.sdc
+
+slice-cts: slice-place
+	$(call slice_stage,$(SLICE_BUILD)/4_1_cts.odb,$(SLICE_FLOW)/cts.tcl,$(SLICE_BUILD)/3_3_place.odb,$(SLICE_LATE) $(SLICE_FLOW)/clock_trunk.tcl)
+
+slice-global-route: slice-cts
+	$(call slice_stage,$(SLICE_BUILD)/5_1_global_route.odb,$(SLICE_FLOW)/global_route.tcl,$(SLICE_BUILD)/4_1_cts.odb,$(SLICE_LATE))
+
+slice-route: slice-global-route
+	$(call slice_stage,$(SLICE_BUILD)/5_2_route.odb,$(SLICE_FLOW)/route.tcl,$(SLICE_BUILD)/5_1_global_route.odb,$(SLICE_LATE))
+
+# Time the routed slice in both sign-off modes, extracted once for each corner
+slice-final: slice-route
+	@hash=$(call slice_hash,$(SLICE_FLOW)/final_report.tcl $(SLICE_BUILD)/5_2_route.odb $(SLICE_MODE_SDC) $(SLICE_LATE)); \
+	if [ "$$(cat $(SLICE_BUILD)/reports/final.inputs 2>/dev/null)" = "$$hash" ]; then \
+	  echo "slice: final timing is up to date"; \
+	else \
+	  for mode in func shift; do \
+	    echo "slice: final_report.tcl times mode $$mode"; \
+	    if ! ( . $(SLICE_ENV) && THREADS=$(SLICE_THREADS) INPUT_ODB=$(SLICE_BUILD)/5_2_route.odb SLICE_MODE=$$mode \
+	        openroad -exit -no_init $(SLICE_FLOW)/final_report.tcl ) > $(SLICE_BUILD)/logs/final_$$mode.log 2>&1; then \
+	      tail -n 20 $(SLICE_BUILD)/logs/final_$$mode.log; exit 1; \
+	    fi; \
+	  done; \
+	  echo $$hash > $(SLICE_BUILD)/reports/final.inputs; \
+	fi
+
+# Stream the routed DEF with the tiles' GDS, the way ORFS does, with a run-time .lyt
+# whose LEF paths count from the DEF's folder, because KLayout reads them from there
+SLICE_TILE_GDS ?= $(SLICE_PROJECT)/build/tile/final.gds
+SLICE_GDS_DIR = $(SLICE_BUILD)/gds
+SLICE_CELL_LEFS = $(filter-out %_SRAM_1x_220121a.lef,$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef))
+SLICE_CELL_GDS = $(filter-out %_SRAM_220121a.gds,$(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds))
+
+slice-gds: slice-route
+	@mkdir -p $(SLICE_GDS_DIR)
+	@hash=$(call slice_hash,$(SLICE_BUILD)/5_2_route.odb $(SLICE_TILE_GDS) $(SLICE_TILE_VIEWS)/cdeq_tile.lef); \
+	if [ -f $(SLICE_BUILD)/final.gds ] && [ "$$(cat $(SLICE_BUILD)/final.gds.inputs 2>/dev/null)" = "$$hash" ]; then \
+	  echo "slice: final.gds is up to date"; \
+	else \
+	  echo "slice: streaming final.gds"; \
+	  ( . $(SLICE_ENV) && INPUT_ODB=$(SLICE_BUILD)/5_2_route.odb STAGE_DEF=$(SLICE_GDS_DIR)/cdeq_slice.def \
+	    openroad -exit -no_init $(SLICE_FLOW)/write_def.tcl ) > $(SLICE_BUILD)/logs/write_def.log 2>&1 || exit 1; \
+	  cp $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(SLICE_GDS_DIR)/klayout_tech.lef; \
+	  cp $(SLICE_TILE_VIEWS)/cdeq_tile.lef $(SLICE_GDS_DIR)/cdeq_tile.lef; \
+	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    --output $(SLICE_GDS_DIR)/klayout.lyt --lef-files $(SLICE_GDS_DIR)/klayout_tech.lef $(SLICE_CELL_LEFS) \
+	    $(SLICE_GDS_DIR)/cdeq_tile.lef --reference-dir $(SLICE_GDS_DIR) || exit 1; \
+	  klayout -zz -rd design_name=cdeq_slice -rd in_def=$(SLICE_GDS_DIR)/cdeq_slice.def \
+	    -rd in_files="$(SLICE_CELL_GDS) $(SLICE_TILE_GDS)" -rd seal_file="" -rd out_file=$(SLICE_BUILD)/final.gds \
+	    -rd tech_file=$(SLICE_GDS_DIR)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(SLICE_BUILD)/logs/gds.log 2>&1 || { tail -n 20 $(SLICE_BUILD)/logs/gds.log; exit 1; }; \
+	  echo $$hash > $(SLICE_BUILD)/final.gds.inputs; \
+	fi

@@ -1,0 +1,156 @@
+# Slice long-line repeaters
+
+# The pass-through and the active configuration get repeaters at planned
+# places ahead of repair_design, and their nets are kept from later repair.
+# Sourced by place.tcl once the chains are stitched.
+
+set dbu [$block getDbUnitsPerMicron]
+
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Strip the buffers between a load pin and its logic driver
+proc strip_buffers {iterm} {
+  set names {}
+  set net [$iterm getNet]
+  while {1} {
+    set inst [[driver_iterm $net] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    lappend names [$inst getName]
+    set net [[$inst findITerm A] getNet]
+  }
+  return $names
+}
+
+proc centre_x {inst} {
+  set box [$inst getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2.0}]
+}
+
+# Find the tiles by lane and the channel centres
+set tiles [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane]} {
+    dict set tiles $lane $inst
+  }
+}
+proc channel_x {lane} {
+  set box [[dict get $::tiles $lane] getBBox]
+  set left [[[dict get $::tiles [expr {$lane - 1}]] getBBox] xMax]
+  return [expr {($left + [$box xMin]) / 2.0 / $::dbu}]
+}
+
+# Plan the pass-through repeaters
+# Each bit runs straight along its track in the north band, on M4 or M6, with
+# BUFx16f repeaters at equal spans of at most 160 um. On M4 at SS such a span
+# costs about 100 ps with a 200 ps slew, so the 1.1 mm from stage 1 to stage 2
+# fits the cycle with both stages' clock-to-output and setup.
+set pass_cell BUFx16f_ASAP7_75t_L
+set pass_span [expr {160.0 * $dbu}]
+set pass_width [llength [get_ports pt_in_data*]]
+set removed {}
+for {set bit 0} {$bit < $pass_width} {incr bit} {
+  set stage2 [$block findInst "u_pass_through.pt_stage2_q\\\[$bit\\\]\$_DFF_P_"]
+  lappend removed {*}[strip_buffers [$stage2 findITerm D]]
+}
+if {[llength $removed] > 0} {
+  remove_buffers {*}$removed
+}
+set pass_count 0
+for {set bit 0} {$bit < $pass_width} {incr bit} {
+  set stage1 [$block findInst "u_pass_through.pt_stage1_q\\\[$bit\\\]\$_DFF_P_"]
+  set stage2 [$block findInst "u_pass_through.pt_stage2_q\\\[$bit\\\]\$_DFF_P_"]
+  set start [centre_x $stage1]
+  set length [expr {[centre_x $stage2] - $start}]
+  set spans [expr {int(ceil($length / $pass_span))}]
+  set port_box [[$block findBTerm "pt_in_data\[$bit\]"] getBBox]
+  set y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+  set load [sta::find_pin "[$stage2 getName]/D"]
+  for {set index [expr {$spans - 1}]} {$index >= 1} {incr index -1} {
+    set x [expr {($start + $index * $length / $spans) / $dbu}]
+    set buffer [insert_buffer -buffer_cell $pass_cell -load_pins $load -location [list $x $y] \
+      -buffer_name pass_repeater -net_name pass_wire]
+    set load [get_pins [get_full_name $buffer]/A]
+    incr pass_count
+  }
+}
+puts "repeaters: $pass_count pass-through repeaters, at most [expr {$pass_span / $dbu}] um apart"
+
+# Plan the configuration repeaters
+# Each pair of tiles gets one repeater in the top rows of the south strip,
+# under the channel west of the pair's outer tile, chained outwards from the
+# bank. The wires run along the strip and rise in the channels, so no
+# configuration wire crosses a tile.
+set config_cell BUFx12f_ASAP7_75t_L
+set south [$block findGroup south]
+set bank [$block findGroup bank]
+set bank_box [lindex [[$bank getRegion] getBoundaries] 0]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set tile_bottom [[[dict get $tiles 0] getBBox] yMin]
+set config_y [expr {($tile_bottom - 3 * $row_height) / double($dbu)}]
+set removed {}
+set roots [dict create]
+dict for {lane tile} $tiles {
+  foreach iterm [$tile getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[string match act_* $pin]} {
+      lappend removed {*}[strip_buffers $iterm]
+      dict set roots $pin 1
+    }
+  }
+}
+if {[llength $removed] > 0} {
+  remove_buffers {*}[lsort -unique $removed]
+}
+set lanes [lsort -integer [dict keys $tiles]]
+set middle [expr {[llength $lanes] / 2}]
+set west_chain [lrange $lanes 0 [expr {$middle - 1}]]
+set east_chain [lsort -integer -decreasing [lrange $lanes $middle end]]
+set config_count 0
+foreach pin [dict keys $roots] {
+  foreach chain [list $west_chain $east_chain] {
+    set next {}
+    foreach {outer inner} $chain {
+      set loads {}
+      foreach lane [list $outer $inner] {
+        lappend loads [sta::find_pin "[[dict get $tiles $lane] getName]/$pin"]
+      }
+      if {$next ne ""} {
+        lappend loads $next
+      }
+      # Lane 0 has no channel on its west, so its repeater stands just west of the tile
+      if {$outer == 0} {
+        set x [expr {[[[dict get $tiles 0] getBBox] xMin] / double($dbu) - 4.3}]
+      } else {
+        set x [channel_x $outer]
+      }
+      set buffer [insert_buffer -buffer_cell $config_cell -load_pins $loads -location [list $x $config_y] \
+        -buffer_name config_repeater -net_name config_wire]
+      set inst [$block findInst [get_full_name $buffer]]
+      set px [expr {round($x * $dbu)}]
+      if {$px >= [$bank_box xMin] && $px <= [$bank_box xMax]} {
+        $bank addInst $inst
+      } else {
+        $south addInst $inst
+      }
+      set next [get_pins [get_full_name $buffer]/A]
+      incr config_count
+    }
+  }
+}
+puts "repeaters: $config_count configuration repeaters along the south strip"
+
+# Keep repair off the planned nets
+set planned {}
+foreach inst [$block getInsts] {
+  if {[string match pass_repeater* [$inst getName]] || [string match config_repeater* [$inst getName]]} {
+    lappend planned [get_full_name [get_nets -of_objects [get_pins [$inst getName]/Y]]]
+  }
+}
+set_dont_touch [get_nets $planned]
