@@ -11,60 +11,77 @@ Metro Links", section "Clustering in complex plane". The slice top
 configuration banks, the register port and a 640-bit pass-through; sixteen
 copies of a hardened lane tile (`cdeq_tile`) do the arithmetic.
 
-![Placed slice](runs/slice_place.png)
+![Routed tile](runs/tile_route3.png)
 
-The design is not signed off. Both levels are placed. The tile has had a
-first clock tree and route, which is not clean; the slice has neither, and
-no full sign-off run has been made at either level.
+The design is not signed off. The RTL is frozen at commit 497caf4. The tile is
+routed to GDS, and its full sign-off run passes every check but the static IR
+drop. The slice is floorplanned with the pass-through in a band north of the
+tiles, placed, clock-tree built and globally routed; its detailed route has
+not converged, so it has had no full sign-off run yet.
 
 ## Targets and results
 
-Figures are from the run records in `runs/`, at the commit named.
+Figures are from the run records in `runs/`, at the commit named. The tile's
+sign-off figures come from the run recorded in `runs/signoff.csv`.
 
 | Target | Required | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock, setup at SS, tile | 889 ps, slack >= 0 | -2.9 ps WNS routed and extracted (-14.4 ps at placement) | tile route 1, 5e00ad8 |
-| Core clock, setup at SS, slice | 889 ps, slack >= 0 | +5.7 ps WNS at placement, ideal clock | slice placement 2, d683d26 |
-| Hold at SS and FF, tile | >= 0 | +24.9 ps at SS, +6.3 ps at FF, routed | tile route 1, 5e00ad8 |
-| Hold, slice | >= 0 | not measured (no clock tree) | |
+| Core clock, setup at SS, tile | 889 ps, slack >= 0 | +15.7 ps (sign-off, extracted) | tile route 3, f4c833a |
+| Hold at SS and FF, tile | >= 0 | +7.3 ps worst corner (sign-off) | tile route 3, f4c833a |
+| Core clock, setup at SS, slice | 889 ps, slack >= 0 | -363.9 ps at global route (scan ports), pass-through about -60 ps; +12.2 ps placed with ideal clocks | slice route 1, 57d6cc8 |
+| Hold, slice | >= 0 | -250.8 ps at FF at global route (tile 0 window pins, placed tile views) | slice route 1, 57d6cc8 |
+| Flat timing, slice with 16 tiles | slack >= 0 | func setup -451.9 ps into the tiles and hold +12.2 ps at SS, hold -14.8 ps at FF; shift hold -122.1 ps at SS inside the slice; slice parasitics estimated from global route | flat timing 1, d2f0e97 |
 | Throughput | 16 samples per cycle | 16.000 (slice bench, workload) | slice bench, 8f45b50 |
 | Latency | constant, <= 11 cycles | 11 (slice bench, workload) | slice bench, 8f45b50 |
 | Bit-exact against the model | every word | all workload, limits, random and swap vectors match | both benches, 8f45b50 |
-| Tile cells | about 26,000 | 26,398 placed (6 clusters) | tile placement 2, 6a2df93 |
-| Slice own cells | 12,000 (limit 24,000) | 21,864 placed | slice placement 2, d683d26 |
-| Tile outline | 1:2, 58% starting utilization | 56.268 x 112.590 um core, 58.0% | tile placement 2, 6a2df93 |
-| Channels between tiles | <= 10 um | 9.828 um | slice placement 2, d683d26 |
-| SLVT share | <= 28% at each level | tile 27.1%, slice 4.5% | tile placement 2, slice placement 2 |
-| Static IR drop | <= 3% per rail (0.5% tile, 2.5% slice) | not measured | |
-| Router DRC, tile | 0 | 1,543 after two iterations | tile route 1, 5e00ad8 |
-| Global route overflow, slice | 0 | 84,902 (3 iterations); 93 with the pass-through in a north band (scratch) | slice congestion, d57ba01 |
-| DRC, LVS, antennas | clean | not run | |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | function checks, ddd4516 |
+| Tile cells | about 26,000 | 26,527 synthesized, 27,992 routed | tile route 3, 738a777 |
+| Slice own cells | 12,000 (limit 24,000) | 19,457 placed, 22,433 after the clock tree and hold repair | slice route 1, 57d6cc8 |
+| Tile outline | 1:2, 58% starting utilization | 56.268 x 112.590 um core, 58.0% at the start, 62.8% routed | tile route 3, 738a777 |
+| Channels between tiles | <= 10 um | 9.828 um | slice route 1, 57d6cc8 |
+| SLVT share | <= 28% at each level | tile 25.8%, slice 5.1% (placed) | tile route 3, slice route 1 |
+| Static IR drop, tile | <= 0.5% per rail (its share of 3%) | 0.917% VDD, 0.930% VSS (fed at the slice's via stacks) | tile sign-off, f4c833a |
+| Static IR drop, slice | <= 2.5% per rail | not measured (no routed slice) | |
+| Router DRC | 0 | tile 0; slice 21,082 after the first of two iterations | tile route 3, slice route 1 |
+| DRC and LVS decks, tile | clean | pass | tile sign-off, f4c833a |
+| Global route overflow, slice | 0 | 0 (84,902 before the pass-through band) | slice route 1, 57d6cc8 |
+| Power, tile | | 18.46 mW on the workload | tile sign-off, f4c833a |
 
 ## Closed and open
 
 Closed: the specification, interface and integration notes (`doc/`), the
-bit-exact model and its vectors, the RTL of both levels, both testbenches (all
-runs pass), mutants at both levels (no survivor), the constraints of both
-modes at both levels, both flows through detailed placement, the early
-sign-off run at both levels (SIGNOFF PARTIAL), and the floorplan check.
+bit-exact model and its vectors, the RTL of both levels (frozen), both
+testbenches (all runs pass), mutants and coverage at both levels, the
+constraints of both modes at both levels, the tile from RTL to GDS with its
+hand-off views, its stage path table and a full sign-off run, the early
+sign-off run of both levels, and the floorplan check. The project's own
+checks (scan shift, four-state, flat timing and block figures) are written
+and each is seen to fail on a bad input. Scan shift passes on the routed tile
+(chains of 1,213 and 1,212 flops) and the placed slice (37 chains), the
+four-state run passes on the slice RTL and on the placed slice's netlist, and
+block figures pass on the routed tile.
 
-Open, with the reason in the run records and `signoff/pending` once the full
-runs exist:
+Open, each with its figure and cause in `signoff/pending` or the run records:
 
-- The slice's global route overflows over the tile row (84,902 after a short
-  trial route). The router keeps only a third of the M6 tracks above the
-  tiles' M5 obstruction, 622 against 876 nets that the floorplan puts there.
-  Moving the pass-through into a 24 um band in the north strip brought it to
-  93 on a scratch copy; that floorplan change still needs its design review.
-- The slice has 21,864 cells of its own against the planned 12,000, most of
-  them repeaters.
-- The tile's first route stops at 1,543 router violations, and setup misses by
-  2.9 ps at SS because hold repair put a delay cell on a window pin.
-- No clock tree or routing of the slice; no hand-off views beyond the tile's
-  placed abstract, coverage, gate-level simulation, IR drop or full sign-off
-  run at either level.
-- Icarus compiles the full slice in about 45 minutes, so the four-state run of
-  the slice is not yet practical.
+- Tile static IR drop of 0.92% against its 0.5% share. Fed only where the
+  slice's M8 straps (10.8 um apart) reach the M5 stripes, about half of the
+  drop lies along the stripes between the stacks.
+- The slice's detailed route: 21,082 violations after its first iteration,
+  mostly on M4, where the band's pins and the strip's top rows take every
+  track that global routing lifted its adjustment from. No full sign-off run,
+  extracted timing, IR drop, DRC or LVS of the slice yet, and no slice views.
+- The slice was built on the placed tile's views. It has to be rebuilt on the
+  routed tile's views, which also sets its clock tree against the tiles'
+  insertion delay.
+- Flat timing of the slice with the routed tiles misses setup by 451.9 ps into
+  the tiles at SS. The slice was balanced against the placed tile's views,
+  which have no clock tree, and the window path meets the tile's hold delay
+  cells with a slow edge. The slice must be rebuilt on the routed tile's views.
+- The slice's floorplan change (pass-through band) is reviewed, and rows 14 to
+  20 of the design review are open or partly fixed.
+- The four-state run compiles the full slice in Icarus in 30 to 40 minutes,
+  because of the bit-level generate loops of the adders. It runs in
+  `make signoff` only.
 
 ## Using it
 
@@ -78,8 +95,10 @@ The test command, which CI runs through `.ci/run`:
     make test
 
 It checks the model, regenerates the vectors and compares them, runs both
-benches and their mutants through `signoff`, builds the tile through placement,
-runs the early sign-off of both levels and the floorplan check.
+benches with their mutants and coverage through `signoff`, builds the tile
+through placement, runs the early sign-off of both levels and the floorplan
+check, four steps at a time. It took 11 min 40 s on a clean clone at commit
+8983e3b.
 
 Other targets:
 
@@ -88,8 +107,13 @@ Other targets:
 | `make cases` | regenerate `tests/cases` from the model |
 | `make bench` | both benches through `signoff` |
 | `make tile-place` | tile from RTL to detailed placement in `build/tile` |
-| `make tile-views` | tile LEF and Liberty at SS, TT and FF from the placed tile |
+| `make tile-all` | tile to GDS, with its hand-off views and stage path table |
+| `make tile-views-placed` | tile LEF and Liberty from the placed tile, for early slice work |
 | `make slice-place` | slice to detailed placement in `build/slice` |
+| `make slice-gds` | slice to GDS with the routed tiles |
+| `make handoff` | GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make signoff` | both levels rebuilt to GDS, full sign-off of each, then the project's own checks (hours) |
+| `make checks-test` | feed each of the project's own checks a bad input and see it fail |
 
 Stages rerun only when the content of their inputs changes.
 
@@ -103,7 +127,7 @@ Stages rerun only when the content of their inputs changes.
 | `tests/cases/` | generated vectors and floorplan check cases |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS synthesis settings and the stage scripts of each level |
-| `scripts/` | floorplan check and layout picture |
+| `scripts/` | floorplan check, layout picture, stage paths, scan shift, four-state, flat timing, block figures, supply source points |
 | `signoff/` | sign-off configurations and locked limits |
 | `designs/` | design descriptions read by `signoff` |
 | `doc/` | specification, interface, integration notes, review table |
