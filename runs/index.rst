@@ -100,3 +100,33 @@ fill. The record of each run is linked in the first column.
      - 21,082 (router, first iteration)
      - 22,327 own, 16 tiles
      - not recorded
+   * - `Tile route 2 <tile_route2.rst>`_
+     - tile
+     - GDS, views, sign-off run
+     - +8.5
+     - 0.0
+     - +4.2 (FF)
+     - 0
+     - 0 (router)
+     - 27,978
+     - 3,978
+   * - `Tile route 3 <tile_route3.rst>`_
+     - tile
+     - GDS, views, full sign-off run (all checks pass but IR drop)
+     - +15.6 (sign-off +15.7)
+     - 0.0
+     - +7.2 (FF; sign-off +7.3)
+     - 0
+     - 0 (router and DRC deck)
+     - 27,992
+     - 3,979 (sign-off 3,942)
+   * - `Flat timing 1 <flat_timing.rst>`_
+     - slice with 16 tiles
+     - flat timing, slice at global route
+     - -451.9 (into the tiles)
+     - -214,800.6
+     - -14.8 (FF, func)
+     - 0 (slice)
+     - not routed (slice)
+     - 470,232 instances
+     - not recorded
