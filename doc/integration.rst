@@ -5,8 +5,9 @@ The slice is a hard block with no macros, placed eight times on the chip, four
 times per polarization. Each copy takes 48 samples per ``core_clk`` cycle at its
 south edge, returns 16 equalized lanes at its north edge and carries 640 bits of
 the other polarization's traffic from its west edge to its east edge. Its
-outline is about 1,048 um by 152 um in the specification's floorplan, and the
-slice LEF gives the real one. The function, the registers and the reset
+outline is 1,124.3 um by 191.2 um in the current floorplan, with the
+pass-through in a band along the north edge, and the slice LEF gives the real
+one. The function, the registers and the reset
 behaviour are given in the specification and the interface specification.
 
 
@@ -26,47 +27,39 @@ none of them.
      - Level
      - Make target
      - File
-   * - abstract (LEF)
-     - tile
-     - ``make tile-views``
-     - ``build/tile/views/cdeq_tile.lef``
-   * - Liberty at SS and FF, and TT for power
-     - tile
-     - ``make tile-views``
-     - ``build/tile/views/cdeq_tile_ss.lib``, ``cdeq_tile_ff.lib``,
-       ``cdeq_tile_tt.lib``
-   * - abstract (LEF), Liberty at SS and FF
-     - slice
-     - none yet
-     -
-   * - netlist
-     - tile, slice
-     - none yet
-     -
    * - GDS
      - tile, slice
-     - none yet
-     -
-   * - SPEF
-     - tile, slice
-     - none yet
-     -
-   * - SDC
+     - ``make tile-gds``, ``make slice-gds``
+     - ``build/tile/final.gds``, ``build/slice/final.gds``
+   * - abstract (LEF), Liberty at SS and FF (and TT for power at the tile)
+     - tile
+     - ``make tile-views``
+     - ``build/tile/views/cdeq_tile.lef``, ``cdeq_tile_ss.lib``,
+       ``cdeq_tile_ff.lib``, ``cdeq_tile_tt.lib``
+   * - abstract (LEF), Liberty at SS and FF
      - slice
-     - none yet
-     - the mode constraints are ``constraints/cdeq_slice_func.sdc`` and
-       ``constraints/cdeq_slice_shift.sdc``
+     - ``make slice-views``
+     - ``build/slice/views/cdeq_slice.lef``, ``cdeq_slice_ss.lib``,
+       ``cdeq_slice_ff.lib``
+   * - netlist, SPEF, SDC
+     - tile, slice
+     - ``make tile-views``, ``make slice-views``
+     - ``cdeq_tile.v``, ``.spef``, ``.sdc`` and ``cdeq_slice.v``, ``.spef``,
+       ``.sdc`` in the same folders
    * - per-stage path table
      - tile
-     - none yet
-     -
+     - ``make tile-stage-paths``
+     - ``build/tile/reports/stage_paths.tsv``
    * - duplication table
      - slice
      - ``make slice-place``
      - ``build/slice/reports/duplication.tsv``
 
-The tile views are written from the placed tile with estimated parasitics. The
-views of the routed tile will replace them. The mode constraints source
+``make handoff`` copies all of them into ``build/handoff``. Each Liberty view
+is written in a session with only its corner loaded and from constraints
+without driving cells, so that the fast view carries fast clock-to-output
+delays and no driver is counted into the arcs. The slice's views need a slice
+routed to the end, which no run has reached yet. The mode constraints source
 ``/opt/signoff/sdc.tcl`` for the mean clock arrival, so the chip reads the
 written SDC once its target exists.
 
@@ -187,8 +180,8 @@ west beneath them and reach the M5 stripes of the tiles and of the slice's own
 rows through narrow via stacks.
 
 The slice is analysed with one VDD and one VSS bump every 50 um on each rail,
-about 21 by 3 of each over the die, and each bump is modeled as a source over
-its pad footprint on the M9 straps. The chip's bump plan must give at least
+about 22 by 4 of each over the die, and each bump is modeled as a source over
+a 16 um pad on its M9 strap. The chip's bump plan must give at least
 this.
 
 Static IR drop is limited to 3% per rail at TT, 21 mV of 0.70 V, from the bumps
