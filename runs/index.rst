@@ -130,3 +130,13 @@ fill. The record of each run is linked in the first column.
      - not routed (slice)
      - 470,232 instances
      - not recorded
+   * - `Tile IR drop <tile_ir.rst>`_
+     - tile
+     - sign-off ir check, feed points at the slice's stacks
+     - not timed
+     - not timed
+     - not timed
+     - not routed here
+     - not read
+     - 27,992
+     - 3,942
