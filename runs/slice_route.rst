@@ -344,3 +344,11 @@ review as the band.
 Not run: the routed tile's views, a converged detailed route, timing with
 extracted parasitics, flat timing of the slice with the tiles' netlists, and
 the slice's static IR drop.
+
+The early sign-off run on the clock-tree database, with the same tile views
+(``signoff run signoff/cdeq_slice.toml --early build/slice/4_1_cts.odb -D
+tile_views=build/slice_views``), passed lock, placement, exceptions,
+constrained and sdc (SIGNOFF PARTIAL). Also seen and not yet fixed: the hold
+trim in the clock tree stage runs before legalization and removes nothing
+there, and the floorplan check at slice level fails its settings items,
+because the slice's ``config.mk`` holds only synthesis settings.
