@@ -65,7 +65,8 @@ Open, each with its figure and cause in `signoff/pending` or the run records:
 
 - Tile static IR drop of 0.92% against its 0.5% share. Fed only where the
   slice's M8 straps (10.8 um apart) reach the M5 stripes, about half of the
-  drop lies along the stripes between the stacks.
+  drop lies along the stripes between the stacks. With straps every 5.4 um a
+  scratch run reads 0.445% and 0.550% (runs/tile_ir.rst).
 - The slice's detailed route: 21,082 violations after its first iteration,
   mostly on M4, where the band's pins and the strip's top rows take every
   track that global routing lifted its adjustment from. No full sign-off run,
@@ -76,7 +77,7 @@ Open, each with its figure and cause in `signoff/pending` or the run records:
 - Flat timing of the slice with the routed tiles misses setup by 451.9 ps into
   the tiles at SS. The slice was balanced against the placed tile's views,
   which have no clock tree, and the window path meets the tile's hold delay
-  cells with a slow edge. The slice must be rebuilt on the routed tile's views.
+  cells with a slow edge (runs/flat_timing.rst).
 - The slice's floorplan change (pass-through band) is reviewed, and rows 14 to
   20 of the design review are open or partly fixed.
 - The four-state run compiles the full slice in Icarus in 30 to 40 minutes,
@@ -97,8 +98,8 @@ The test command, which CI runs through `.ci/run`:
 It checks the model, regenerates the vectors and compares them, runs both
 benches with their mutants and coverage through `signoff`, builds the tile
 through placement, runs the early sign-off of both levels and the floorplan
-check, four steps at a time. It took 11 min 40 s on a clean clone at commit
-8983e3b.
+check, four steps at a time. It took 11 min 51 s on a clean clone at commit
+d4953bd.
 
 Other targets:
 
