@@ -68,11 +68,12 @@ for {set chain 0} {$chain < 36} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
-# The scan ports carry no data outside shift mode, so they get no external delay here. Their
-# 1600 ps shift budgets stand in the shift mode's own file.
-set_input_delay {*}$core_outside -max 0 [get_ports $core_scan_in]
+# The scan ports carry data only in shift mode, at the 4000 ps shift period, and their 1600 ps
+# shift budgets stand in the shift mode's own file. At this file's 889 ps period a path across
+# the die to the west edge can't be given that room: with a setup bound of 0 ps here, repair at
+# global route spent its passes on scan_out paths 414 ps short of a bound that sign-off never
+# applies. Only their hold is bound here, so that the shift paths still get hold repair.
 set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core_outside -max 0 [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
 
 # Scan chain 36 on cfg_clk

@@ -173,12 +173,13 @@ or sign-off run that has not been made yet is marked as such.
        back in the band, global route overflowed by 495 and 236 bits missed
        setup, the worst by 477 ps.
      - high
-     - The global route stage lifts the M4 and M6 adjustment in the band and
-       routes the pass-through on M4 to M7 only. Sizing the band from free
-       tracks (about 30 um) or leaving the slice's M5 stripes out of the band
-       is not done yet.
-     - slice route 1, global route (overflow and pass-through slack in the run
-       record)
+     - Fixed in the floorplan. The band is sized so that the 640 bits take at
+       most two thirds of the M4 and M6 tracks that the supply leaves free
+       (34.56 um; 483 of 724 M4 and 520 of 544 M6 tracks free, 64% taken),
+       the pins sit only on free tracks, and the global route keeps four
+       fifths of the band's M4 and M6 and routes the pass-through on M4 to M7
+       only.
+     - slice route 1, global route; slice route 2 (pin and floorplan logs)
    * - 15
      - Pass-through repeaters at 205 um spans on M4 miss setup even without
        M2: the 112 bits that run mostly on M4 reached -54 ps at global route.
@@ -200,9 +201,10 @@ or sign-off run that has not been made yet is marked as such.
        171 configuration nets along the strip the worst cut takes 63% of the
        usable tracks against the 50% rule.
      - medium
-     - Open. The floorplan script reports the figure with the configuration
-       in, but does not size the strip from it.
-     - slice floorplan log (strip figures in the run record)
+     - Fixed. The floorplan script sizes the strip with the configuration
+       in (52.92 um), and the power grid script checks the cut against the
+       free tracks: 49% of 1,526.
+     - slice floorplan log (strip figures in the run record); slice route 2
    * - 18
      - The requirements have the pass-through share M6 and M7 above the tiles
        with the distribution. After the change M6 over the tiles carries only

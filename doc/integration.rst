@@ -5,7 +5,7 @@ The slice is a hard block with no macros, placed eight times on the chip, four
 times per polarization. Each copy takes 48 samples per ``core_clk`` cycle at its
 south edge, returns 16 equalized lanes at its north edge and carries 640 bits of
 the other polarization's traffic from its west edge to its east edge. Its
-outline is 1,124.3 um by 191.2 um in the current floorplan, with the
+outline is 1,124.3 um by 212.8 um in the current floorplan, with the
 pass-through in a band along the north edge, and the slice LEF gives the real
 one. The function, the registers and the reset
 behaviour are given in the specification and the interface specification.

@@ -706,7 +706,7 @@ and nothing else.
        (342 flops at six clusters), swap controller, core reset synchronizer,
        window and configuration repeaters, the core clock trunk. About 1,100
        flops and 5,000 small cells take about 2% of its area at 40 um, so its
-       height is set by the tracks below
+       height is set by the tracks below (52.92 um)
    * - west column
      - 20 um wide
      - register port, status logic, shadow bank, ``cfg_clk`` logic, pass-through
@@ -718,13 +718,17 @@ and nothing else.
      - 6 um high
      - output port buffers, lane *j* above tile *j*
    * - pass-through band
-     - about 24 um high, whole width
-     - the 640 pass-through bits and their repeaters, on M4 and every second
-       M6 track
+     - about 35 um high, whole width
+     - the 640 pass-through bits and their repeaters, on the M4 and M6 tracks
+       that the supply leaves free
 
-The floorplan script sizes the band from the 640 bits at one bit on every M4
-track and every second M6 track, which gives 23.76 um on the placement grid.
-With the south strip at 42.12 um the die is 1,124.3 um wide and 191.2 um high.
+The floorplan script sizes the band so that the 640 bits take at most two
+thirds of the M4 and M6 tracks that the supply leaves free, which gives
+34.56 um on the placement grid. With the south strip at 52.92 um the die is
+1,124.3 um wide and 212.8 um high. The first pass had a band of 23.76 um with
+a bit on every M4 track and a strip of 42.12 um sized without the
+configuration; its detailed route ended the first iteration with 21,082
+violations, three fifths of them on M4.
 
 Input pins are spread along the south edge in sample order, so each sample's
 register sits near the middle of the lanes that use it and drives a repeated
@@ -739,7 +743,7 @@ The pass-through and the configuration were first planned on M6 over the
 tiles, next to each other. The global router keeps only a third of the M6
 tracks above a tile's M5 obstruction (622 across a tile against the 876 nets
 placed there), so that plan overflowed. The band moves the pass-through off
-the tiles for 24 um of die height, and the change was reviewed like the plan
+the tiles for 35 um of die height, and the change was reviewed like the plan
 (see the design review, rows 14 to 20).
 
 .. list-table:: Track budgets (ASAP7 pitches of 48 nm on M4 and M5, 64 nm on M6 and M7)
@@ -751,16 +755,16 @@ the tiles for 24 um of die height, and the change was reviewed like the plan
      - Usable
      - Demand
      - Fill
-   * - strip, worst cut between tiles, M4 and M6 in 42 um
-     - 877 + 658
-     - about 1,199
-     - 512 window bits, 2 control bits, 171 configuration
-     - 63% (floorplan script)
-   * - pass-through band, M4 and every second M6 track in 24 um
-     - 495 + 186
-     - 681 with the router's adjustment lifted in the band
+   * - strip, worst cut between tiles, M4 and M6 in 52.92 um
+     - 1,102 + 827
+     - 1,526 (power grid script)
+     - 512 window bits, 3 control bits, 64 copies allowed, 172 configuration
+     - 49% (power grid script)
+   * - pass-through band, M4 and M6 in 34.56 um
+     - 724 + 544
+     - 1,003 free of supply shapes (pin script)
      - 640 pass-through
-     - 94%
+     - 64%
    * - over the tiles, M6 in 117 um
      - 1,826
      - 622 in the router's model
@@ -779,9 +783,9 @@ reset add one wire each. The usable count allows for the M8 to M5 via stacks
 and the pin access of the strip's own cells. Every register copy adds its input
 net to the cuts that it crosses, so the floorplan script counts the wires at
 the worst cut with the copies in and sets the strip height from 40 um up to
-60 um to keep that cut at or below 50% of the usable tracks, about 31 tracks
-per um. The count does not yet include the configuration along the strip,
-which takes the cut to 63%. The usable M6 and M7 counts over the tiles are 90% of the raw counts,
+60 um to keep that cut, with the 172 configuration nets along the strip, at
+or below 50% of the usable tracks, about 29 tracks per um. The usable M6 and
+M7 counts over the tiles are 90% of the raw counts,
 because the power via stacks may take at most 10%.
 
 Clocking

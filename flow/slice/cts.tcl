@@ -12,7 +12,13 @@ file delete $report
 # Build the core clock trunk, then the local trees in LVT buffers
 # The builder alone spread the slice's registers over 150 to 340 ps along the
 # 1.1 mm row, so the trunk is built first and the builder only grows the
-# local trees under its taps.
+# local trees under its taps. At 100 um between buffers, the first level of
+# the bank's and the columns' local trees is one net to 32 branch buffers over
+# about 50 um, which reaches them with 130 to 345 ps of slew at FF and clocks
+# some neighbouring bank registers 165 ps apart, so legalizing the branch
+# buffers moves those arrivals and hold is repaired again after it. At 30 um
+# the latest local tree rose from 665 to 830 ps and the balancing chains ran
+# out at 218 ps apart.
 set dbu [$block getDbUnitsPerMicron]
 source [file join [file dirname [info script]] clock_trunk.tcl]
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
@@ -57,6 +63,7 @@ proc clock_sinks {inst} {
 # buffers ahead of each early tree delays it to the latest tree's mean
 # arrival plus a lead. The first pass-through stage keeps no lead, and the
 # second gets a little more, which the one-cycle crossing of the row can use.
+
 # The first stage then also meets its port's hold at FF with the port's delay
 # cell alone. A tile's registers are clocked at its pin plus
 # the insertion delay of its view (the view's shortest clock path, which is
@@ -94,12 +101,19 @@ foreach tap $tap_nets {
     }
   }
 }
+# Each tile pin among a tree's sinks counts with the view's insertion delay.
+# Added once for a whole tree that held a tile pin, the delay made the tree
+# that serves the first pass-through stage and tile 0 look 170 ps late, and
+# every other tree was then delayed to it.
 proc mean_arrival {sinks tile} {
   set total 0.0
   foreach sink $sinks {
     set total [expr {$total + [get_property [get_pins $sink] arrival_max_rise]}]
+    if {[string match *u_tile/core_clk $sink]} {
+      set total [expr {$total + $::insertion}]
+    }
   }
-  return [expr {$total / [llength $sinks] + ($tile ? $::insertion : 0.0)}]
+  return [expr {$total / [llength $sinks]}]
 }
 set balance_count 0
 estimate_parasitics -placement
@@ -109,7 +123,7 @@ set channel [open $report a]
 puts $channel "local trees before balancing: [llength $roots], mean arrival\
   [format %.1f [tcl::mathfunc::min {*}$means]] to [format %.1f $target] ps"
 close $channel
-for {set round 0} {$round < 20} {incr round} {
+for {set round 0} {$round < 40} {incr round} {
   set inserted 0
   foreach root $roots mean $means {
     lassign $root load sinks offset tile
@@ -175,14 +189,25 @@ close $channel
 # Threshold swaps are left out to hold the SLVT share under its 28% limit.
 repair_timing -setup -setup_margin 5 -skip_vt_swap -skip_crit_vt_swap
 slice_repair_hold
-source [file join [file dirname [info script]] hold_trim.tcl]
-estimate_parasitics -placement
-trim_hold_buffers
 
 # Legalize the repair cells
 place_in_areas
 detailed_placement
 optimize_mirroring
+
+# Repair hold again after legalizing, and take off the hold buffers that
+# legalizing moved far from their paths
+# Legalizing the tree's branch buffers moved some bank registers' clocks by up
+# to 80 ps: the first repair ended at +10 ps of hold and legalizing left
+# -72.9 ps at FF on paths that it had not touched. Run ahead of legalization,
+# the trim found no path missing setup and removed nothing.
+estimate_parasitics -placement
+slice_repair_hold
+place_in_areas
+detailed_placement
+source [file join [file dirname [info script]] hold_trim.tcl]
+estimate_parasitics -placement
+trim_hold_buffers
 check_placement -verbose
 check_supplies_strict VDD VSS
 check_setup_strict

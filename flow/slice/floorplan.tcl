@@ -159,8 +159,12 @@ note "west column [um [expr {$first_tile_x - $margin_x}]] um, east column\
   [um [expr {$margin_x + $core_width - $last_tile_right}]] um"
 
 # Size the south strip from its tracks
-# The window distribution may take half of the usable M4 and M6 tracks. The rest
-# serves the local wiring of the registers and banks, and the pin escapes.
+# The window distribution and the active configuration, which runs along the
+# strip's top rows to each channel, may take half of the usable M4 and M6
+# tracks. The rest serves the local wiring of the registers and banks, and the
+# pin escapes. Sized from the distribution alone, the strip was 42.12 um and
+# its signals took 63% of the tracks; the first detailed route of the slice
+# then left most of its violations on M4 in the strip and the band.
 set distribution_share 0.5
 set strip_min [expr {round(40.0 * $dbu)}]
 set strip_max [expr {round(60.0 * $dbu)}]
@@ -181,32 +185,34 @@ for {set tile_y [expr {($margin_y + $strip_min + $y_grid - 1) / $y_grid * $y_gri
   }
   set m6_tracks [expr {$height / $m6_pitch - $m6_tracks_lost_per_strap * $straps}]
   set usable [expr {$m4_tracks + $m6_tracks}]
-  if {$strip_demand <= $distribution_share * $usable} {
+  if {$strip_demand + $config_nets <= $distribution_share * $usable} {
     set strip $height
     break
   }
 }
 if {$strip == 0} {
-  error "the south strip needs more than [um $strip_max] um for $strip_demand nets"
+  error "the south strip needs more than [um $strip_max] um for [expr {$strip_demand + $config_nets}] nets"
 }
 note "south strip [um $strip] um: $m4_tracks M4 and $m6_tracks M6 usable tracks,\
-  [format %.0f [expr {100.0 * $strip_demand / $usable}]]% taken by the distribution"
-
-# Report the configuration along the strip
-# The active configuration runs along the strip's top rows to each channel,
-# outside the window distribution's budget.
-note "with the $config_nets configuration nets along the strip:\
-  [format %.0f [expr {100.0 * ($strip_demand + $config_nets) / $usable}]]% of the usable tracks"
+  [format %.0f [expr {100.0 * $strip_demand / $usable}]]% taken by the distribution,\
+  [format %.0f [expr {100.0 * ($strip_demand + $config_nets) / $usable}]]% with the $config_nets configuration nets"
 set tile_y [expr {$margin_y + $strip}]
 
 # Size the north strip
 # The output buffers take 6 um above the tiles, and the pass-through band runs
-# above them on every M4 track and every second M6 track. M6 over the tiles
-# can't carry it, because the router keeps only a third of those tracks above
-# the tiles' M5 obstruction.
+# above them on M4 and M6. Its bits may take two thirds of the tracks that the
+# supply leaves free: the rails' stacks under each M5 stripe block two M4
+# tracks at every rail, and the M8 straps' stacks three M6 tracks each. M6 over
+# the tiles can't carry it, because the router keeps only a third of those
+# tracks above the tiles' M5 obstruction. Sized from the raw tracks and routed
+# on every M4 track, the band ended the first detailed route's first iteration
+# with most of its 21,082 violations on M4.
 set pass_through [llength [get_ports pt_out_data*]]
 set output_height [expr {round(6.0 * $dbu)}]
-set band_tracks_per_um [expr {double($dbu) / $m4_pitch + double($dbu) / (2 * $m6_pitch)}]
+set band_share [expr {2.0 / 3.0}]
+set m4_free [expr {1.0 - double($m4_tracks_lost_per_rail * $m4_pitch) / $row_height}]
+set m6_free [expr {1.0 - 2.0 * $m6_tracks_lost_per_strap * $m6_pitch / ($m8_pitch * $dbu)}]
+set band_tracks_per_um [expr {$band_share * ($m4_free * $dbu / $m4_pitch + $m6_free * $dbu / $m6_pitch)}]
 set pass_band [expr {round(ceil($pass_through / $band_tracks_per_um) * $dbu)}]
 set pass_band [expr {($pass_band + $y_grid - 1) / $y_grid * $y_grid}]
 set north_height [expr {$output_height + $pass_band}]
@@ -247,6 +253,8 @@ tapcell \
 # Record the strip budget for the grid and duplication stages
 odb::dbIntProperty_create $block strip_demand $strip_demand
 odb::dbIntProperty_create $block copy_allowance $copy_allowance
+odb::dbIntProperty_create $block config_nets $config_nets
+odb::dbDoubleProperty_create $block band_share $band_share
 odb::dbDoubleProperty_create $block distribution_share $distribution_share
 
 close $report

@@ -12,12 +12,36 @@ set report $report_dir/global_route.rpt
 file delete $report
 
 # Set the layer adjustments
-# The pass-through band needs nearly every M4 and M6 track, so both layers
-# keep all their tracks in place of the platform's three quarters. At a tenth
-# held back, the band overflowed by about a thousand on M6.
+# M4 and M6 keep every track as a base, and each region takes its own share
+# back: the rest of the core keeps three quarters, the platform's figure, and
+# the pass-through band four fifths of what its supply stacks leave, against
+# the two thirds of those tracks that its bits take. With every M4 and M6
+# track given to the band and the strip, the first detailed route ended its
+# first iteration with 21,082 violations, three fifths on M4. M2 and M3 are
+# held back further to leave the cells' pins room, as in the tile's flow.
 source $::env(PLATFORM_DIR)/fastroute.tcl
+set_global_routing_layer_adjustment M2 0.4
+set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4 0.0
 set_global_routing_layer_adjustment M6 0.0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+set band_bottom 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set band_bottom [expr {max($band_bottom, [[$inst getBBox] yMax] + round(6.0 * $dbu))}]
+  }
+}
+set x0 [expr {[$die xMin] / double($dbu)}]
+set x1 [expr {[$die xMax] / double($dbu)}]
+set y0 [expr {[$die yMin] / double($dbu)}]
+set yb [expr {$band_bottom / double($dbu)}]
+set y1 [expr {[$die yMax] / double($dbu)}]
+foreach layer {M4 M6} {
+  set_global_routing_region_adjustment [list $x0 $y0 $x1 $yb] -layer $layer -adjustment 0.25
+  set_global_routing_region_adjustment [list $x0 $yb $x1 $y1] -layer $layer -adjustment 0.2
+}
+puts [format "global_route: band from %.3f um, M4 and M6 held back 0.2 there and 0.25 below" $yb]
 
 # Hold the pass-through on M4 to M7
 # The router has no layer range for a signal net, and its layer assignment
@@ -95,10 +119,26 @@ estimate_parasitics -global_routing
 slice_summary "global_route: before repair, global route parasitics" $report
 class_report $report "before repair"
 
-# Leave repair to the next pass
-# repair_design at this stage ran over ten minutes on 24,000 nets without
-# finishing its first pass, and each incremental route reran the overflow
-# iterations, so the misses stand in the report for the next pass.
+# Repair setup, then hold, with global route parasitics, when SLICE_GRT_REPAIR=1
+# repair_design is left out: it ran over ten minutes on 24,000 nets without
+# finishing its first pass. The setup repair below, at most a few passes that
+# keep the threshold flavours, made no progress in 25 minutes on the 3,109
+# failing endpoints of slice route 2 (still at its first iteration), so it is
+# off by default and the misses stand in the report.
+if {[info exists ::env(SLICE_GRT_REPAIR)] && $::env(SLICE_GRT_REPAIR) eq "1"} {
+  set repair_start [clock seconds]
+  source [file join [file dirname [info script]] areas.tcl]
+  global_route -start_incremental -allow_congestion
+  repair_timing -setup -setup_margin 0 -max_passes 5 -max_iterations 300 -skip_vt_swap -skip_crit_vt_swap -skip_pin_swap
+  slice_repair_hold
+  place_in_areas
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_incremental.rpt
+  estimate_parasitics -global_routing
+  puts "global_route: repair and incremental route took [expr {[clock seconds] - $repair_start}] s"
+  slice_summary "global_route: after repair, global route parasitics" $report
+  class_report $report "after repair"
+}
 
 # Type the pass-through back as signal
 foreach net $pass_nets {

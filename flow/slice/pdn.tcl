@@ -45,63 +45,9 @@ pdngen
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# Collect the supply shapes of the routing layers, vias included
-set supply_shapes [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} continue
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia]} {
-        dict lappend supply_shapes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        continue
-      }
-      set via [$box getBlockVia]
-      set via_boxes [expr {$via ne "NULL" ? [$via getBoxes] : [[$box getTechVia] getBoxes]}]
-      lassign [$box getViaXY] x y
-      foreach via_box $via_boxes {
-        set layer [$via_box getTechLayer]
-        if {[$layer getType] ne "ROUTING"} continue
-        dict lappend supply_shapes [$layer getName] [list [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
-          [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]]
-      }
-    }
-  }
-}
-
-# Count the tracks of a layer within a window that no supply shape blocks
-# A track is lost where a wire on it would come closer to a supply shape than
-# the layer's spacing.
-proc free_tracks {layer_name x0 y0 x1 y1} {
-  set layer [$::tech findLayer $layer_name]
-  set grid [$::block findTrackGrid $layer]
-  set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
-  if {$vertical} {
-    lassign [$grid getGridPatternX 0] origin count step
-    set low $x0
-    set high $x1
-  } else {
-    lassign [$grid getGridPatternY 0] origin count step
-    set low $y0
-    set high $y1
-  }
-  set reach [expr {[$layer getWidth] / 2 + [$layer getSpacing] - 1}]
-  set first [expr {($low - $origin + $step - 1) / $step}]
-  set last [expr {($high - $origin) / $step}]
-  array set blocked {}
-  foreach shape [dict get $::supply_shapes $layer_name] {
-    lassign $shape sx0 sy0 sx1 sy1
-    if {$sx1 <= $x0 || $sx0 >= $x1 || $sy1 <= $y0 || $sy0 >= $y1} continue
-    set from [expr {$vertical ? $sx0 : $sy0}]
-    set to [expr {$vertical ? $sx1 : $sy1}]
-    set index_from [expr {max($first, int(ceil(double($from - $reach - $origin) / $step)))}]
-    set index_to [expr {min($last, int(floor(double($to + $reach - $origin) / $step)))}]
-    for {set index $index_from} {$index <= $index_to} {incr index} {
-      set blocked($index) 1
-    }
-  }
-  set total [expr {$last - $first + 1}]
-  return [list $total [expr {$total - [array size blocked]}]]
-}
+# Count the tracks that the supply shapes leave free
+source [file join [file dirname [info script]] tracks.tcl]
+set supply_shapes [supply_shapes $block]
 
 # Hold the stacks over each tile to a tenth of its M6 and M7 tracks
 set worst_share [dict create M6 0.0 M7 0.0]
@@ -135,11 +81,12 @@ foreach layer_name {M4 M6} {
   puts "power grid: $free of $total $layer_name tracks free along the south strip"
   incr usable $free
 }
-set demand [[odb::dbIntProperty_find $block strip_demand] getValue]
+set demand [expr {[[odb::dbIntProperty_find $block strip_demand] getValue] + \
+  [[odb::dbIntProperty_find $block config_nets] getValue]}]
 set share [[odb::dbDoubleProperty_find $block distribution_share] getValue]
 if {$demand > $share * $usable} {
   error "the south strip has $usable usable tracks, too few for $demand nets at a share of $share"
 }
-puts "power grid: the distribution takes [format %.0f [expr {100.0 * $demand / $usable}]]% of $usable usable strip tracks"
+puts "power grid: the distribution and configuration take [format %.0f [expr {100.0 * $demand / $usable}]]% of $usable usable strip tracks"
 
 write_db $::env(STAGE_ODB)

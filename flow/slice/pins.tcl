@@ -134,28 +134,38 @@ dict for {lane inst} $tiles {
 puts "north: $north_count pins on M5 above their tiles"
 
 # Place the pass-through on the west and east edges in the north strip
-# Each bit enters and leaves on the same track above the output buffers, on
-# every M4 track and every second M6 track.
+# Each bit enters and leaves on the same track above the output buffers. The
+# pin tracks are the M4 and M6 tracks of the band that no supply shape blocks
+# along the core, so that each bit can run straight from pin to pin, and the
+# bits are spread evenly over them.
+source [file join [file dirname [info script]] tracks.tcl]
+set supply_shapes [supply_shapes $block]
 set pass_width [llength [get_ports pt_in_data*]]
 set band_bottom [expr {$tile_top + round(6.0 * $dbu)}]
 set band_top [[$block getCoreArea] yMax]
+set core_box [$block getCoreArea]
 set positions {}
-for {set y [track M4 $band_bottom]} {$y < $band_top} {incr y [pitch M4]} {
-  lappend positions [list $y M4]
-}
-for {set y [track M6 $band_bottom]} {$y < $band_top} {incr y [expr {2 * [pitch M6]}]} {
-  lappend positions [list $y M6]
+foreach layer {M4 M6} {
+  lassign [free_track_list $layer [$core_box xMin] $band_bottom [$core_box xMax] $band_top] total free
+  puts "pins: $layer has [llength $free] of $total tracks free in the band"
+  foreach y $free {
+    lappend positions [list $y $layer]
+  }
 }
 set positions [lsort -integer -index 0 $positions]
-if {[llength $positions] < $pass_width} {
-  error "the north band has [llength $positions] pin tracks for $pass_width pass-through bits"
+set position_count [llength $positions]
+set band_share [[odb::dbDoubleProperty_find $block band_share] getValue]
+if {$pass_width > $band_share * $position_count} {
+  error "the north band has $position_count free tracks for $pass_width pass-through bits,\
+    more than a share of [format %.2f $band_share]"
 }
+puts [format "pins: the pass-through takes %.0f%% of the band's free tracks" [expr {100.0 * $pass_width / $position_count}]]
 for {set bit 0} {$bit < $pass_width} {incr bit} {
-  lassign [lindex $positions $bit] y layer
+  lassign [lindex $positions [expr {$bit * $position_count / $pass_width}]] y layer
   place "pt_in_data\[$bit\]" $layer [$die xMin] $y
   place "pt_out_data\[$bit\]" $layer [$die xMax] $y
 }
-puts "west and east: $pass_width pass-through pins each on M4 and M6 in the north strip"
+puts "west and east: $pass_width pass-through pins each on $position_count free M4 and M6 tracks in the north strip"
 
 # Place the register port, resets, clock and scan on the west edge beside the south strip
 set names {}

@@ -84,9 +84,9 @@ slice-synth: slice-env
 # Build the floorplan, pins, power grid, scan flops and placement regions
 slice-floorplan: slice-synth
 	$(call slice_stage,$(SLICE_BUILD)/2_1_floorplan.odb,$(SLICE_FLOW)/floorplan.tcl,$(SLICE_RESULTS)/1_synth.odb,$(SLICE_FLOW)/grid.tcl $(SLICE_ENV))
-	$(call slice_stage,$(SLICE_BUILD)/2_2_pins.odb,$(SLICE_FLOW)/pins.tcl,$(SLICE_BUILD)/2_1_floorplan.odb,$(SLICE_ENV))
-	$(call slice_stage,$(SLICE_BUILD)/2_3_pdn.odb,$(SLICE_FLOW)/pdn.tcl,$(SLICE_BUILD)/2_2_pins.odb,$(SLICE_FLOW)/grid.tcl $(SLICE_ENV))
-	$(call slice_stage,$(SLICE_BUILD)/2_4_scan.odb,$(SLICE_FLOW)/scan_swap.tcl,$(SLICE_BUILD)/2_3_pdn.odb,$(SLICE_COMMON) $(SLICE_ENV))
+	$(call slice_stage,$(SLICE_BUILD)/2_2_pdn.odb,$(SLICE_FLOW)/pdn.tcl,$(SLICE_BUILD)/2_1_floorplan.odb,$(SLICE_FLOW)/grid.tcl $(SLICE_FLOW)/tracks.tcl $(SLICE_ENV))
+	$(call slice_stage,$(SLICE_BUILD)/2_3_pins.odb,$(SLICE_FLOW)/pins.tcl,$(SLICE_BUILD)/2_2_pdn.odb,$(SLICE_FLOW)/tracks.tcl $(SLICE_ENV))
+	$(call slice_stage,$(SLICE_BUILD)/2_4_scan.odb,$(SLICE_FLOW)/scan_swap.tcl,$(SLICE_BUILD)/2_3_pins.odb,$(SLICE_COMMON) $(SLICE_ENV))
 	$(call slice_stage,$(SLICE_BUILD)/2_5_regions.odb,$(SLICE_FLOW)/regions.tcl,$(SLICE_BUILD)/2_4_scan.odb,$(SLICE_SETUP))
 
 # Place, duplicate registers, stitch the chains, repair and legalize

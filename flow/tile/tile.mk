@@ -221,6 +221,8 @@ $(TILE_VIEW_DIR)/views.inputs: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.s
 $(TILE_VIEW_DIR)/cdeq_tile_ss.lib $(TILE_VIEW_DIR)/cdeq_tile.lef $(TILE_VIEW_DIR)/cdeq_tile.v $(TILE_VIEW_DIR)/cdeq_tile.spef \
 		$(TILE_VIEW_DIR)/cdeq_tile.sdc &: $(TILE_VIEW_DIR)/views.inputs
 	$(call tile_view,WC,6_final,$(TILE_VIEW_DIR))
+	@# the SPEF is copied with its source's date, which lies before views.inputs
+	touch $(TILE_VIEW_DIR)/cdeq_tile.spef
 
 $(TILE_VIEW_DIR)/cdeq_tile_tt.lib: $(TILE_VIEW_DIR)/views.inputs $(TILE_VIEW_DIR)/cdeq_tile_ss.lib
 	$(call tile_view,TC,6_final,$(TILE_VIEW_DIR))
