@@ -68,12 +68,11 @@ for {set chain 0} {$chain < 36} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
-# The scan ports carry data only in shift mode, at the 4000 ps shift period, and their 1600 ps
-# shift budgets stand in the shift mode's own file. At this file's 889 ps period a path across
-# the die to the west edge can't be given that room: with a setup bound of 0 ps here, repair at
-# global route spent its passes on scan_out paths 414 ps short of a bound that sign-off never
-# applies. Only their hold is bound here, so that the shift paths still get hold repair.
+# The scan ports carry no data outside shift mode, so they get no external delay here. Their
+# 1600 ps shift budgets stand in the shift mode's own file.
+set_input_delay {*}$core_outside -max 0 [get_ports $core_scan_in]
 set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core_outside -max 0 [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
 
 # Scan chain 36 on cfg_clk
@@ -103,6 +102,13 @@ if {![info exists ::scan_en_held] || !$::scan_en_held} {
     set_false_path -from [get_clocks cfg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
     # The enable of the cfg_clk registers never counts from a core_clk edge.
     set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks cfg_clk]
+    # The scan ports' setup is timed only in shift mode, at its 4000 ps period and 1600 ps
+    # budgets, and the functional mode sets these ports false for the reasons given there. At
+    # this file's 889 ps period a chain's last flop far from the west edge misses a 0 ps bound,
+    # and repair at global route spent its passes on scan_out paths 414 ps short of it. Their
+    # hold stays bound, so that the shift paths still get hold repair.
+    set_false_path -setup -from [get_ports $core_scan_in]
+    set_false_path -setup -to [get_ports $core_scan_out]
 }
 
 # Asynchronous resets
