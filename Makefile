@@ -87,7 +87,7 @@ SLICE_VIEW_DIR = $(SLICE_BUILD)/views
 slice-views: slice-final
 	@for corner in slow fast; do \
 	  echo "slice: views.tcl writes the $$corner view"; \
-	  ( . $(SLICE_ENV) && THREADS=$(SLICE_THREADS) INPUT_ODB=$(SLICE_BUILD)/5_2_route.odb VIEW_CORNER=$$corner \
+	  ( . $(SLICE_ENV) && THREADS=$(SLICE_THREADS) INPUT_ODB=$(SLICE_BUILD)/5_3_final.odb VIEW_CORNER=$$corner \
 	    VIEW_DIR=$(SLICE_VIEW_DIR) openroad -exit -no_init $(SLICE_FLOW)/views.tcl ) \
 	    > $(SLICE_BUILD)/logs/views_$$corner.log 2>&1 || { tail -n 20 $(SLICE_BUILD)/logs/views_$$corner.log; exit 1; }; \
 	done

@@ -68,3 +68,22 @@ set_input_delay {*}$cfg_outside -max 1600 [get_ports {reg_req reg_write reg_addr
 set_input_delay {*}$cfg_outside -min 0 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set_output_delay {*}$cfg_outside -max 1600 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$cfg_outside -min 0 [get_ports {reg_ack reg_rdata[*]}]
+
+# Crossings between the clocks
+# Both clocks run at 4000 ps in this mode, so without these the timer checks the handshake and
+# bank paths between them as single-cycle paths, and their hold read -151.2 ps at SS (slice route
+# 2). They are the functional mode's crossings, bounded the same way and for the same reasons
+# (see the flow constraints): each ends on a synchronizer's first stage or on the staging bank,
+# whose source is held while it is copied. No scan chain crosses between the clocks.
+set_max_delay 4000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_pins {u_config.u_swap_req_sync.stage1_q*/D}]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_pins {u_config.u_swap_req_sync.stage1_q*/D}]
+set_max_delay 4000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {u_reg_port.u_swap_ack_sync.stage1_q*/D}]
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins {u_reg_port.u_swap_ack_sync.stage1_q*/D}]
+set_max_delay 4000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {u_reg_port.u_reset_flag_sync.stage1_q*/D}]
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins {u_reg_port.u_reset_flag_sync.stage1_q*/D}]
+set_max_delay 4000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_pins {u_config.u_reset_flag_sync.stage1_q*/D}]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_pins {u_config.u_reset_flag_sync.stage1_q*/D}]
+set_max_delay 4000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {u_reg_port.u_core_rst_sync.stage1_q*/D}]
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins {u_reg_port.u_core_rst_sync.stage1_q*/D}]
+set_max_delay 4000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_cells {u_config.staging_*}]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_cells {u_config.staging_*}]

@@ -140,3 +140,23 @@ fill. The record of each run is linked in the first column.
      - not read
      - 27,992
      - 3,942
+   * - `Slice route 2 <slice_route2.rst>`_
+     - slice
+     - GDS, views, full sign-off run (routed tile's views)
+     - -382.6 (sign-off, extracted)
+     - -409,807.5
+     - -30.9 (FF, func; sign-off)
+     - 211
+     - 0 (router)
+     - 23,223 (own)
+     - not recorded
+   * - `Flat timing 2 <flat_timing2.rst>`_
+     - slice with 16 tiles
+     - flat timing, both levels routed and extracted
+     - -566.9 (into the tiles)
+     - not recorded
+     - -22.3 (FF, func)
+     - 211 (slice)
+     - 0 (router, both levels)
+     - 471,128 instances
+     - not recorded

@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/.."
 tile_db=${1:-build/tile/6_final.odb}
-slice_db=${2:-build/slice/5_2_route.odb}
+slice_db=${2:-build/slice/5_3_final.odb}
 work=${BLOCK_WORK:-build/checks/block_figures}
 mkdir -p "$work"
 failed=0

@@ -8,7 +8,7 @@ tile_views = "build/tile/views"
 
 [files]
 synth = "build/slice/synth.v"
-odb = "build/slice/5_2_route.odb"
+odb = "build/slice/5_3_final.odb"
 gds = "build/slice/final.gds"
 
 # Modes
@@ -45,6 +45,14 @@ reason = "swap request and acknowledge, core reset flag and its echo, and the co
 scheme = "qualified"
 from = ["u_reg_port.shadow_*"]
 reason = "the shadow bank is held while a swap is pending, and the staging load is enabled by the synchronized swap request"
+
+# Tile scan inputs in functional mode
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["g_lane[*].u_tile.scan_in"]
+modes = ["func"]
+reason = "chains 0 to 31 run from a scan_in port straight to a tile's scan_in pin; in functional mode the port carries no data and is set false in the SDC, and inside the tile the pin reaches only the first scan flop's SI input, which scan_en held at 0 deselects (the tile's own crossings check passes with that case analysis)"
 
 # Scan
 [[inserted]]

@@ -10,7 +10,7 @@ CHECKS_THREADS ?= 3
 CHECKS_TILE_NETLIST ?= $(CHECKS_TILE_BUILD)/views/cdeq_tile.v
 CHECKS_SLICE_NETLIST ?= $(CHECKS_SLICE_BUILD)/views/cdeq_slice.v
 CHECKS_TILE_DB ?= $(CHECKS_TILE_BUILD)/6_final.odb
-CHECKS_SLICE_DB ?= $(CHECKS_SLICE_BUILD)/5_2_route.odb
+CHECKS_SLICE_DB ?= $(CHECKS_SLICE_BUILD)/5_3_final.odb
 CHECKS_SLICE_PLACED_DB ?= $(CHECKS_SLICE_BUILD)/3_3_place.odb
 
 # Sign-off runs whose final netlists and parasitics flat timing reads

@@ -11,7 +11,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # parasitics, each in its own file.
 set build [file dirname $::env(INPUT_ODB)]
 foreach corner {slow fast} {
-  set spef($corner) $build/5_2_route_$corner.spef
+  set spef($corner) $build/5_3_final_$corner.spef
 }
 if {![file exists $spef(slow)] || [file mtime $spef(slow)] < [file mtime $::env(INPUT_ODB)]} {
   define_process_corner -ext_model_index 0 X

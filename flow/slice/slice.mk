@@ -96,7 +96,7 @@ slice-place: slice-floorplan
 	$(call slice_stage,$(SLICE_BUILD)/3_3_place.odb,$(SLICE_FLOW)/place.tcl,$(SLICE_BUILD)/3_2_duplicate.odb,$(SLICE_SETUP) $(SLICE_FLOW)/repeaters.tcl $(SLICE_FLOW)/areas.tcl)
 
 # Clock tree, global and detailed routing, fill, timing and GDS
-.PHONY: slice-cts slice-global-route slice-route slice-final slice-gds
+.PHONY: slice-cts slice-global-route slice-route slice-names slice-final slice-gds
 
 SLICE_LATE = $(SLICE_SETUP) $(SLICE_TILE_VIEWS)/cdeq_tile_ff.lib $(SLICE_FLOW)/areas.tcl $(SLICE_FLOW)/hold_trim.tcl
 SLICE_MODE_SDC = $(SLICE_PROJECT)/constraints/cdeq_slice_func.sdc $(SLICE_PROJECT)/constraints/cdeq_slice_shift.sdc
@@ -110,15 +110,19 @@ slice-global-route: slice-cts
 slice-route: slice-global-route
 	$(call slice_stage,$(SLICE_BUILD)/5_2_route.odb,$(SLICE_FLOW)/route.tcl,$(SLICE_BUILD)/5_1_global_route.odb,$(SLICE_LATE))
 
+# Rename the nets that share a cell's name, for the sign-off netlist
+slice-names: slice-route
+	$(call slice_stage,$(SLICE_BUILD)/5_3_final.odb,$(SLICE_FLOW)/final_names.tcl,$(SLICE_BUILD)/5_2_route.odb,$(SLICE_ENV))
+
 # Time the routed slice in both sign-off modes, extracted once for each corner
-slice-final: slice-route
-	@hash=$(call slice_hash,$(SLICE_FLOW)/final_report.tcl $(SLICE_BUILD)/5_2_route.odb $(SLICE_MODE_SDC) $(SLICE_LATE)); \
+slice-final: slice-names
+	@hash=$(call slice_hash,$(SLICE_FLOW)/final_report.tcl $(SLICE_BUILD)/5_3_final.odb $(SLICE_MODE_SDC) $(SLICE_LATE)); \
 	if [ "$$(cat $(SLICE_BUILD)/reports/final.inputs 2>/dev/null)" = "$$hash" ]; then \
 	  echo "slice: final timing is up to date"; \
 	else \
 	  for mode in func shift; do \
 	    echo "slice: final_report.tcl times mode $$mode"; \
-	    if ! ( . $(SLICE_ENV) && THREADS=$(SLICE_THREADS) INPUT_ODB=$(SLICE_BUILD)/5_2_route.odb SLICE_MODE=$$mode \
+	    if ! ( . $(SLICE_ENV) && THREADS=$(SLICE_THREADS) INPUT_ODB=$(SLICE_BUILD)/5_3_final.odb SLICE_MODE=$$mode \
 	        openroad -exit -no_init $(SLICE_FLOW)/final_report.tcl ) > $(SLICE_BUILD)/logs/final_$$mode.log 2>&1; then \
 	      tail -n 20 $(SLICE_BUILD)/logs/final_$$mode.log; exit 1; \
 	    fi; \
@@ -133,14 +137,14 @@ SLICE_GDS_DIR = $(SLICE_BUILD)/gds
 SLICE_CELL_LEFS = $(filter-out %_SRAM_1x_220121a.lef,$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef))
 SLICE_CELL_GDS = $(filter-out %_SRAM_220121a.gds,$(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds))
 
-slice-gds: slice-route
+slice-gds: slice-names
 	@mkdir -p $(SLICE_GDS_DIR)
-	@hash=$(call slice_hash,$(SLICE_BUILD)/5_2_route.odb $(SLICE_TILE_GDS) $(SLICE_TILE_VIEWS)/cdeq_tile.lef); \
+	@hash=$(call slice_hash,$(SLICE_BUILD)/5_3_final.odb $(SLICE_TILE_GDS) $(SLICE_TILE_VIEWS)/cdeq_tile.lef); \
 	if [ -f $(SLICE_BUILD)/final.gds ] && [ "$$(cat $(SLICE_BUILD)/final.gds.inputs 2>/dev/null)" = "$$hash" ]; then \
 	  echo "slice: final.gds is up to date"; \
 	else \
 	  echo "slice: streaming final.gds"; \
-	  ( . $(SLICE_ENV) && INPUT_ODB=$(SLICE_BUILD)/5_2_route.odb STAGE_DEF=$(SLICE_GDS_DIR)/cdeq_slice.def \
+	  ( . $(SLICE_ENV) && INPUT_ODB=$(SLICE_BUILD)/5_3_final.odb STAGE_DEF=$(SLICE_GDS_DIR)/cdeq_slice.def \
 	    openroad -exit -no_init $(SLICE_FLOW)/write_def.tcl ) > $(SLICE_BUILD)/logs/write_def.log 2>&1 || exit 1; \
 	  cp $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(SLICE_GDS_DIR)/klayout_tech.lef; \
 	  cp $(SLICE_TILE_VIEWS)/cdeq_tile.lef $(SLICE_GDS_DIR)/cdeq_tile.lef; \

@@ -16,7 +16,7 @@ read_db $::env(INPUT_ODB)
 set ::clock_tree_built 1
 set ::sdc_without_drivers 1
 read_sdc_strict $::env(SDC_FILE)
-set spef $build/5_2_route_$corner.spef
+set spef $build/5_3_final_$corner.spef
 if {![file exists $spef]} {
   puts "views: FAIL no parasitics at $spef"
   exit 1

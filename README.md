@@ -15,9 +15,10 @@ copies of a hardened lane tile (`cdeq_tile`) do the arithmetic.
 
 The design is not signed off. The RTL is frozen at commit 497caf4. The tile is
 routed to GDS, and its full sign-off run passes every check but the static IR
-drop. The slice is floorplanned with the pass-through in a band north of the
-tiles, placed, clock-tree built and globally routed; its detailed route has
-not converged, so it has had no full sign-off run yet.
+drop. The slice is routed to GDS on the routed tile's views (slice route 2,
+no router violations) and has had a full sign-off run: it misses setup by
+382.6 ps at SS, hold in both modes, slew, port skew and IR drop, each listed
+in `signoff/pending` with its cause.
 
 ## Targets and results
 
@@ -28,23 +29,23 @@ sign-off figures come from the run recorded in `runs/signoff.csv`.
 | --- | --- | --- | --- |
 | Core clock, setup at SS, tile | 889 ps, slack >= 0 | +15.7 ps (sign-off, extracted) | tile route 3, f4c833a |
 | Hold at SS and FF, tile | >= 0 | +7.3 ps worst corner (sign-off) | tile route 3, f4c833a |
-| Core clock, setup at SS, slice | 889 ps, slack >= 0 | -363.9 ps at global route (scan ports), pass-through about -60 ps; +12.2 ps placed with ideal clocks | slice route 1, 57d6cc8 |
-| Hold, slice | >= 0 | -250.8 ps at FF at global route (tile 0 window pins, placed tile views) | slice route 1, 57d6cc8 |
-| Flat timing, slice with 16 tiles | slack >= 0 | func setup -451.9 ps into the tiles and hold +12.2 ps at SS, hold -14.8 ps at FF; shift hold -122.1 ps at SS inside the slice; slice parasitics estimated from global route | flat timing 1, d2f0e97 |
+| Core clock, setup at SS, slice | 889 ps, slack >= 0 | -382.6 ps (sign-off, extracted; pass-through stage 2 and the west tiles' pins behind long wire spans) | slice route 2, aacbf29 |
+| Hold, slice | >= 0 | func -30.9 ps at FF (in_valid), shift -151.2 ps at SS (cfg_clk to core_clk crossings, bounds since added to the shift constraints) | slice route 2, aacbf29 |
+| Flat timing, slice with 16 tiles | slack >= 0 | func setup -566.9 ps into the tiles at SS, -184.2 ps at FF; func hold +14.6 ps at SS, -22.3 ps at FF; shift hold -151.2 ps at SS; both levels routed and extracted | flat timing 2, f72bc30 |
 | Throughput | 16 samples per cycle | 16.000 (slice bench, workload) | slice bench, 8f45b50 |
 | Latency | constant, <= 11 cycles | 11 (slice bench, workload) | slice bench, 8f45b50 |
 | Bit-exact against the model | every word | all workload, limits, random and swap vectors match | both benches, 8f45b50 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | function checks, ddd4516 |
 | Tile cells | about 26,000 | 26,527 synthesized, 27,992 routed | tile route 3, 738a777 |
-| Slice own cells | 12,000 (limit 24,000) | 19,457 placed, 22,433 after the clock tree and hold repair | slice route 1, 57d6cc8 |
+| Slice own cells | 12,000 (limit 24,000) | 19,475 placed, 23,223 routed | slice route 2, aacbf29 |
 | Tile outline | 1:2, 58% starting utilization | 56.268 x 112.590 um core, 58.0% at the start, 62.8% routed | tile route 3, 738a777 |
-| Channels between tiles | <= 10 um | 9.828 um | slice route 1, 57d6cc8 |
-| SLVT share | <= 28% at each level | tile 25.8%, slice 5.1% (placed) | tile route 3, slice route 1 |
+| Channels between tiles | <= 10 um | 9.828 um | slice route 2 (block figures) |
+| SLVT share | <= 28% at each level | tile 25.8%, slice 4.6% (routed) | tile route 3, slice route 2 |
 | Static IR drop, tile | <= 0.5% per rail (its share of 3%) | 0.917% VDD, 0.930% VSS (fed at the slice's via stacks) | tile sign-off, f4c833a |
-| Static IR drop, slice | <= 2.5% per rail | not measured (no routed slice) | |
-| Router DRC | 0 | tile 0; slice 21,082 after the first of two iterations | tile route 3, slice route 1 |
+| Static IR drop, slice | <= 2.5% per rail | 7.36% VDD, 7.87% VSS at the 50 um bumps (worst in the tiles' middle rows) | slice route 2 sign-off, aacbf29 |
+| Router DRC | 0 | tile 0; slice 0 (six iterations, 48 min) | tile route 3, slice route 2 |
 | DRC and LVS decks, tile | clean | pass | tile sign-off, f4c833a |
-| Global route overflow, slice | 0 | 0 (84,902 before the pass-through band) | slice route 1, 57d6cc8 |
+| Global route overflow, slice | 0 | 211 (band's west end), detailed route clean | slice route 2, aacbf29 |
 | Power, tile | | 18.46 mW on the workload | tile sign-off, f4c833a |
 
 ## Closed and open
@@ -53,34 +54,40 @@ Closed: the specification, interface and integration notes (`doc/`), the
 bit-exact model and its vectors, the RTL of both levels (frozen), both
 testbenches (all runs pass), mutants and coverage at both levels, the
 constraints of both modes at both levels, the tile from RTL to GDS with its
-hand-off views, its stage path table and a full sign-off run, the early
-sign-off run of both levels, and the floorplan check. The project's own
-checks (scan shift, four-state, flat timing and block figures) are written
-and each is seen to fail on a bad input. Scan shift passes on the routed tile
-(chains of 1,213 and 1,212 flops) and the placed slice (37 chains), the
-four-state run passes on the slice RTL and on the placed slice's netlist, and
-block figures pass on the routed tile.
+hand-off views, its stage path table and a full sign-off run, the slice from
+RTL to GDS on the routed tile's views with its views and a full sign-off run,
+flat timing of both routed levels, the early sign-off run of both levels, and
+the floorplan check. The project's own checks (scan shift, four-state, flat
+timing and block figures) are each seen to fail on a bad input. Scan shift
+passes on both final netlists (the tile's two chains of 1,213 and 1,212 flops;
+the slice's 37 chains, 2,620 scan flops of its own), the four-state run passes
+on the slice RTL and on the final slice netlist with the routed tiles, and
+block figures pass at both levels (slice route 2). In the slice's sign-off run
+(slice route 2) lock, size, equivalence, structure, crossings, design, RTL,
+placement, bench, parasitics, corners, gate-level simulation, coverage, grid,
+power, macros, constraints, exceptions, SDC, LVS, mutants and routing pass.
 
 Open, each with its figure and cause in `signoff/pending` or the run records:
 
-- Tile static IR drop of 0.92% against its 0.5% share. Fed only where the
-  slice's M8 straps (10.8 um apart) reach the M5 stripes, about half of the
-  drop lies along the stripes between the stacks. With straps every 5.4 um a
-  scratch run reads 0.445% and 0.550% (runs/tile_ir.rst).
-- The slice's detailed route: 21,082 violations after its first iteration,
-  mostly on M4, where the band's pins and the strip's top rows take every
-  track that global routing lifted its adjustment from. No full sign-off run,
-  extracted timing, IR drop, DRC or LVS of the slice yet, and no slice views.
-- The slice was built on the placed tile's views. It has to be rebuilt on the
-  routed tile's views, which also sets its clock tree against the tiles'
-  insertion delay.
-- Flat timing of the slice with the routed tiles misses setup by 451.9 ps into
-  the tiles at SS. The slice was balanced against the placed tile's views,
-  which have no clock tree, and the window path meets the tile's hold delay
-  cells with a slow edge (runs/flat_timing.rst).
-- The slice's floorplan change (pass-through band) is reviewed, and rows 14 to
-  20 of the design review are open or partly fixed.
-- The four-state run compiles the full slice in Icarus in 30 to 40 minutes,
+- Slice setup: -382.6 ps at SS (3,511 endpoints), slew over 320 ps on 4,288
+  pins. The repeaters on the strip's long wires (window, configuration, core
+  reset) and the pass-through's spans stand too far apart for the layers that
+  global route gives them, and repair at global route is off: it made no
+  progress in 25 minutes (runs/slice_route2.rst). Flat timing reads -566.9 ps
+  into the tiles, where the tile's window delay cells meet the slow edges.
+- Slice hold: -30.9 ps at FF in the functional mode (in_valid), and the
+  shift-mode crossings (-151.2 ps), for which bounds are now in the shift
+  constraints but not yet in a full run.
+- Slice port skew: 57 to 71 ps against 44.45 ps on up to 13 input port
+  registers.
+- Slice static IR drop of 7.4% and 7.9% against 2.5%: the tiles draw about
+  2.7 W/mm2 through M8 straps of 0.544 um every 10.8 um and M9 straps of 1.6 um
+  every 50 um. Both layers carry no signals, so they can be widened.
+- Tile static IR drop of 0.92% against its 0.5% share (runs/tile_ir.rst).
+- Global route overflow of 211 at the band's west end (detailed route clean).
+- Design review rows 15, 16 and 18 to 20 are open or partly fixed; rows 14
+  and 17 (band and strip sizing) are fixed.
+- The four-state run of the slice RTL compiles in Icarus in 30 to 40 minutes,
   because of the bit-level generate loops of the adders. It runs in
   `make signoff` only.
 
