@@ -271,3 +271,87 @@ staging bank (``swap_req`` to ``u_swap_req_sync.stage1_q``, -151.2 ps;
 because both clocks run at 4,000 ps there.
 
 Cells: 23,223 of the slice's own, 4.6% SLVT.
+
+Sign-off
+--------
+
+The recorded run is ``signoff run signoff/cdeq_slice.toml --record`` at
+commit d52540c, fourteen cores, on ``5_3_final.odb`` and ``final.gds`` with
+the tile's views and GDS (1,894 s for the DRC deck, most of the run)::
+
+    SIGNOFF OPEN cdeq_slice (not signed off): 24 passed; open: ir, slack, clocks,
+    electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures are in ``runs/signoff.csv`` (setup -382.6 ps, hold -30.9 ps,
+372.23 mW, 34,962 timed endpoints, 32 exceptions). The run before it, at ten
+cores without the shift crossing bounds and without the pending rows, gave
+the same checks, with the shift mode's hold at SS failing as below:
+
+- pass: lock, size, equiv, structure, crossings (after the tiles' scan inputs
+  got a static entry, below), design, rtl, placement, bench, parasitics,
+  corners, gatesim, coverage, grid, power (372.23 mW, each tile counted with
+  the 18.46 mW of its own run), macros, constrained, exceptions, sdc, lvs
+  (metal and vias traced to the cells' pins; the kit has no LVS deck), mutants,
+  routing, drc (498 of the die's 2,486 windows; 134,227 markers in 16 rules
+  that stock blocks break too are not judged), goals;
+- fail: slack, electrical, clocks, ir, each with its rows in
+  ``signoff/pending``, so the recorded run reads them open; record (no row
+  yet for the slice in ``runs/signoff.csv`` in that run; the recorded run
+  wrote it);
+- open: levels, because the tile's own run is open on its IR drop.
+
+.. list-table:: Failing items
+   :header-rows: 1
+
+   * - Check, item
+     - Figure
+     - Worst
+   * - slack, setup/func/SS
+     - -382.6 ps, 3,511 of 16,451 endpoints
+     - ``pt_stage1_q[510]`` to ``pt_stage2_q[510]``
+   * - slack, setup/func/TT and FF
+     - -235.2 and -143.3 ps
+     - ``pt_stage1_q[250]`` to ``pt_stage2_q[250]``
+   * - slack, hold/func/TT and FF
+     - -7.4 and -30.9 ps
+     - ``pt_in_data[42]``; ``in_valid`` to ``in_valid_q``
+   * - slack, hold/shift/SS, TT, FF
+     - -151.2, -126.4, -144.7 ps before the shift crossing bounds; SS met and
+       -7.4 and -30.9 ps at TT and FF after them (recorded run)
+     - before: ``swap_req`` to the swap request synchronizer, shadow to
+       staging bank; after: ``pt_in_data[42]`` and ``in_valid``, as in the
+       functional mode
+   * - electrical, slew (both modes, three corners)
+     - 4,288 pins over 320 ps at SS in func
+     - ``wire67534/A``, 768.5 ps
+   * - clocks, port_skew/func (three corners)
+     - 57.4 to 71.2 ps against 44.45 ps
+     - ``in_valid_q``
+   * - ir, drop/VDD and drop/VSS
+     - 7.36% and 7.87% against 2.5%
+     - middle rows of tiles 13 and 9
+
+The first run stopped in ``equiv``: Yosys would not read the netlist, where a
+balancing buffer and its net share a name (``clock_balance71394``); the
+final names stage above fixed it. The next run failed ``crossings`` on 32
+paths from ``scan_in`` ports to the tiles' ``scan_in`` pins, which the
+functional mode sets false and which the tiles' Liberty views show only as
+``core_clk`` pins. The configuration lists them as a static crossing in the
+functional mode, with its reason.
+
+The shift-mode hold misses are cfg_clk to core_clk paths that the shift
+constraints timed as single-cycle paths, since both clocks run at 4,000 ps
+there. The shift constraints now bound them as the functional mode does; a
+run of the slack, sdc, exceptions and constrained checks alone with them
+reads the shift mode's hold at SS met, and at TT and FF the same two input
+paths as the functional mode (-7.4 and -30.9 ps); sdc, exceptions and
+constrained pass.
+
+IR drop. Voltages from the run's VDD map: the mean over the instances of
+each 20 um row band is 0.680 to 0.698 V against 0.7 V, and the minimum falls
+to 0.648 V in the middle rows of the tiles (y 100 to 120 um) and to 0.653 V
+in the band. The tiles draw about 2.7 W/mm2 (18.46 mW over 58.4 x 116.9 um),
+which the slice's M8 straps (0.544 um every 10.8 um) and M9 straps (1.6 um
+every 50 um) carry 25 um to the bumps' straps. Neither layer carries signals,
+so both straps can be widened without touching the routing; that is not
+done yet.

@@ -13,6 +13,8 @@ copies of a hardened lane tile (`cdeq_tile`) do the arithmetic.
 
 ![Routed tile](runs/tile_route3.png)
 
+![Routed slice](runs/slice_route2.png)
+
 The design is not signed off. The RTL is frozen at commit 497caf4. The tile is
 routed to GDS, and its full sign-off run passes every check but the static IR
 drop. The slice is routed to GDS on the routed tile's views (slice route 2,
@@ -22,30 +24,32 @@ in `signoff/pending` with its cause.
 
 ## Targets and results
 
-Figures are from the run records in `runs/`, at the commit named. The tile's
-sign-off figures come from the run recorded in `runs/signoff.csv`.
+Figures are from the run records in `runs/`, at the commit named. The
+sign-off figures of both levels come from the runs recorded in
+`runs/signoff.csv`: the tile's at f4c833a (rerun this pass with the same
+result), the slice's at d52540c (SIGNOFF OPEN).
 
 | Target | Required | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Core clock, setup at SS, tile | 889 ps, slack >= 0 | +15.7 ps (sign-off, extracted) | tile route 3, f4c833a |
 | Hold at SS and FF, tile | >= 0 | +7.3 ps worst corner (sign-off) | tile route 3, f4c833a |
-| Core clock, setup at SS, slice | 889 ps, slack >= 0 | -382.6 ps (sign-off, extracted; pass-through stage 2 and the west tiles' pins behind long wire spans) | slice route 2, aacbf29 |
-| Hold, slice | >= 0 | func -30.9 ps at FF (in_valid), shift -151.2 ps at SS (cfg_clk to core_clk crossings, bounds since added to the shift constraints) | slice route 2, aacbf29 |
+| Core clock, setup at SS, slice | 889 ps, slack >= 0 | -382.6 ps (sign-off, extracted; pass-through stage 2 and the west tiles' pins behind long wire spans) | slice route 2, aacbf29 (sign-off d52540c) |
+| Hold, slice | >= 0 | -30.9 ps at FF (in_valid into in_valid_q; functional and shift modes), -7.4 ps at TT (pt_in_data[42]) | slice sign-off (recorded), d52540c |
 | Flat timing, slice with 16 tiles | slack >= 0 | func setup -566.9 ps into the tiles at SS, -184.2 ps at FF; func hold +14.6 ps at SS, -22.3 ps at FF; shift hold -151.2 ps at SS; both levels routed and extracted | flat timing 2, f72bc30 |
 | Throughput | 16 samples per cycle | 16.000 (slice bench, workload) | slice bench, 8f45b50 |
 | Latency | constant, <= 11 cycles | 11 (slice bench, workload) | slice bench, 8f45b50 |
 | Bit-exact against the model | every word | all workload, limits, random and swap vectors match | both benches, 8f45b50 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | function checks, ddd4516 |
 | Tile cells | about 26,000 | 26,527 synthesized, 27,992 routed | tile route 3, 738a777 |
-| Slice own cells | 12,000 (limit 24,000) | 19,475 placed, 23,223 routed | slice route 2, aacbf29 |
+| Slice own cells | 12,000 (limit 24,000) | 19,475 placed, 23,223 routed | slice route 2, aacbf29 (sign-off d52540c) |
 | Tile outline | 1:2, 58% starting utilization | 56.268 x 112.590 um core, 58.0% at the start, 62.8% routed | tile route 3, 738a777 |
 | Channels between tiles | <= 10 um | 9.828 um | slice route 2 (block figures) |
 | SLVT share | <= 28% at each level | tile 25.8%, slice 4.6% (routed) | tile route 3, slice route 2 |
 | Static IR drop, tile | <= 0.5% per rail (its share of 3%) | 0.917% VDD, 0.930% VSS (fed at the slice's via stacks) | tile sign-off, f4c833a |
-| Static IR drop, slice | <= 2.5% per rail | 7.36% VDD, 7.87% VSS at the 50 um bumps (worst in the tiles' middle rows) | slice route 2 sign-off, aacbf29 |
+| Static IR drop, slice | <= 2.5% per rail | 7.36% VDD, 7.87% VSS at the 50 um bumps (worst in the tiles' middle rows) | slice sign-off (recorded), d52540c |
 | Router DRC | 0 | tile 0; slice 0 (six iterations, 48 min) | tile route 3, slice route 2 |
 | DRC and LVS decks, tile | clean | pass | tile sign-off, f4c833a |
-| Global route overflow, slice | 0 | 211 (band's west end), detailed route clean | slice route 2, aacbf29 |
+| Global route overflow, slice | 0 | 211 (band's west end), detailed route clean | slice route 2, aacbf29 (sign-off d52540c) |
 | Power, tile | | 18.46 mW on the workload | tile sign-off, f4c833a |
 
 ## Closed and open
@@ -75,9 +79,9 @@ Open, each with its figure and cause in `signoff/pending` or the run records:
   global route gives them, and repair at global route is off: it made no
   progress in 25 minutes (runs/slice_route2.rst). Flat timing reads -566.9 ps
   into the tiles, where the tile's window delay cells meet the slow edges.
-- Slice hold: -30.9 ps at FF in the functional mode (in_valid), and the
-  shift-mode crossings (-151.2 ps), for which bounds are now in the shift
-  constraints but not yet in a full run.
+- Slice hold: -30.9 ps at FF (in_valid) and -7.4 ps at TT (pt_in_data[42]),
+  in both modes. The shift mode's cfg_clk to core_clk crossings (-151.2 ps as
+  single-cycle paths) now have the functional mode's bounds and pass.
 - Slice port skew: 57 to 71 ps against 44.45 ps on up to 13 input port
   registers.
 - Slice static IR drop of 7.4% and 7.9% against 2.5%: the tiles draw about
@@ -118,7 +122,11 @@ Other targets:
 | `make tile-all` | tile to GDS, with its hand-off views and stage path table |
 | `make tile-views-placed` | tile LEF and Liberty from the placed tile, for early slice work |
 | `make slice-place` | slice to detailed placement in `build/slice` |
+| `make slice-route` | slice to detailed route, on the routed tile's views |
+| `make slice-final` | slice extracted at SS and FF and timed in both sign-off modes |
 | `make slice-gds` | slice to GDS with the routed tiles |
+| `make slice-views` | slice LEF, SS and FF Liberty, netlist, SPEF and SDC |
+| `make flat-timing` | flat timing of the slice with its 16 tiles, from both sign-off runs |
 | `make handoff` | GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
 | `make signoff` | both levels rebuilt to GDS, full sign-off of each, then the project's own checks (hours) |
 | `make checks-test` | feed each of the project's own checks a bad input and see it fail |
