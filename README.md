@@ -109,8 +109,8 @@ The test command, which CI runs through `.ci/run`:
 It checks the model, regenerates the vectors and compares them, runs both
 benches with their mutants and coverage through `signoff`, builds the tile
 through placement, runs the early sign-off of both levels and the floorplan
-check, four steps at a time. It took 11 min 51 s on a clean clone at commit
-d4953bd.
+check, four steps at a time. It took 7 min 53 s on a clean clone with an
+empty HOME at commit 5301ac6.
 
 Other targets:
 
