@@ -355,3 +355,32 @@ which the slice's M8 straps (0.544 um every 10.8 um) and M9 straps (1.6 um
 every 50 um) carry 25 um to the bumps' straps. Neither layer carries signals,
 so both straps can be widened without touching the routing; that is not
 done yet.
+
+A scratch study on a copy of the routed database, outside the flow: the
+M8 straps widened from 0.544 to 3.6 um (each VDD strap downward and each VSS
+strap upward, so that the 0.64 um gap of each pair stays and the stacks
+still land inside) and the M9 straps from 1.6 to 8 um, with the same vias,
+read by the sign-off command's ``ir`` check alone with the same sources:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD drop
+     - VSS drop
+     - Lowest VDD in the tiles' middle rows
+   * - As routed (M8 0.544 um, M9 1.6 um)
+     - 7.36%
+     - 7.87%
+     - 0.648 V
+   * - Scratch (M8 3.6 um, M9 8 um)
+     - 4.25%
+     - 5.04%
+     - 0.670 V
+
+With the wider straps the mean voltage of every 20 um row band stays within
+5.2 mV of 0.7 V, but the minimum in the tiles' middle rows (y 100 to 120 um)
+is still 30 mV down. Wider straps are therefore needed and not enough: the
+rest lies in the narrow stacks (one cut by two, limited so that they take at
+most 10% of the M6 and M7 tracks over a tile) and the tile's own grid, which
+carry the current of the tile's densest rows. Not built into the flow yet.

@@ -86,7 +86,9 @@ Open, each with its figure and cause in `signoff/pending` or the run records:
   registers.
 - Slice static IR drop of 7.4% and 7.9% against 2.5%: the tiles draw about
   2.7 W/mm2 through M8 straps of 0.544 um every 10.8 um and M9 straps of 1.6 um
-  every 50 um. Both layers carry no signals, so they can be widened.
+  every 50 um. Both layers carry no signals, so they can be widened; a scratch
+  copy with 3.6 um and 8 um straps reads 4.25% and 5.04%, the rest in the
+  tiles' middle rows (runs/slice_route2.rst).
 - Tile static IR drop of 0.92% against its 0.5% share (runs/tile_ir.rst).
 - Global route overflow of 211 at the band's west end (detailed route clean).
 - Design review rows 15, 16 and 18 to 20 are open or partly fixed; rows 14
