@@ -3,7 +3,7 @@ Flat timing 2
 
 The first flat timing of the routed slice: both levels' final netlists and
 extracted parasitics as the sign-off runs wrote them (tile route 3, rebuilt
-this session; slice route 2, ``build/signoff/tile`` and
+for this pass from an empty build folder; slice route 2, ``build/signoff/tile`` and
 ``build/signoff/slice``), each tile copy with the tile's SPEF, in OpenSTA with
 the sign-off SDC of each mode (``make flat-timing``, ``scripts/flat_timing.sh``,
 two sessions at a time, 252 to 393 s each, 471,128 instances). The shift
