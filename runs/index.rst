@@ -240,3 +240,13 @@ fill. The record of each run is linked in the first column.
      - 0 (router, both levels)
      - not recorded
      - not recorded
+   * - `Slice route 6, trials <slice_route6.rst>`_
+     - slice
+     - global route, three trials of the wire estimate and input register copies
+     - -127.6 (trial B, global route parasitics)
+     - -11,750
+     - +10.0 (FF, after the repair at global route)
+     - 0
+     - not routed
+     - 20,702 (own, after global route)
+     - not recorded

@@ -94,7 +94,7 @@ def main():
 
     # The duplication stage's own account of what it measured
     log = duplicate_log.read_text()
-    measured = re.search(r"^duplicate: (\d+) input port and active configuration registers", log, re.M)
+    measured = re.search(r"^duplicate: (\d+) input port data registers", log, re.M)
     missed = re.search(r"^duplicate: (\d+) registers miss slack with one copy each", log, re.M)
     total = re.search(r"^duplicate: (\d+) copies of (\d+) registers", log, re.M)
     if not (measured and missed and total):
@@ -157,14 +157,15 @@ def main():
                      f"{found} copies in the final netlist; {equivalence}"])
     if not rows:
         rows.append([f"none ({int(measured.group(1)):,} measured)", "", "0",
-                     f"none below 0 ({missed.group(1)} of {int(measured.group(1)):,})", "", f"no copies to cover; {equivalence}"])
+                     f"none under the margin ({missed.group(1)} of {int(measured.group(1)):,})", "", f"no copies to cover; {equivalence}"])
     lines += list_table("Register duplication, slice", [22, 10, 8, 12, 12, 36],
                         ["Register", "Original fanout", "Copies", "Worst slack before (ps)", "Worst slack after (ps)",
                          "Equivalence check covering the copies"], rows)
     lines += [f"Written by ``scripts/handoff_tables.py`` from the table of ``flow/slice/duplicate.tcl``, which measures "
-              f"the {int(measured.group(1)):,} input port and active configuration registers after global placement with "
-              f"their nets buffered as placement buffers them, and copies those that miss slack; "
-              f"{missed.group(1)} missed it, so the stage made {copies_table} copies. The final netlist holds "
+              f"the {int(measured.group(1)):,} input port data registers after global placement with "
+              f"their nets buffered as placement buffers them, and copies those under its slack margin, the worst "
+              f"first, up to the copies that the floorplan allows; {missed.group(1)} were under it, and the stage "
+              f"made {copies_table} copies. The final netlist holds "
               f"{sum(copies_final.values())} registers named as copies.", ""]
     rows = [[row["group"], f"{int(row['registers']):,}", row["worst_slack_ps"], literal(row["endpoint"])] for row in routed_rows]
     lines += list_table("Slack of the registers that the duplication stage measures, routed slice at SS", [20, 12, 16, 52],

@@ -6,17 +6,23 @@ slice_constrain
 set block [ord::get_db_block]
 
 # Find the registers that drive the tiles
+# The active bank, the valid bit and the core reset reach the tiles through
+# the planned repeater chains of the placement stage (repeaters.tcl), which
+# take each tile pin's loads from one net, so only the input port's data
+# registers are candidates. Copies of the active bank split those nets, and
+# the chains' buffer insertion then stopped on ODB-1200 in slice route 6's
+# trial.
 set candidates {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  foreach pattern {in_data_q* in_valid_q* u_config.active_*} {
+  foreach pattern {in_data_q*} {
     if {[string match $pattern $name] && [[$inst getMaster] isSequential]} {
       lappend candidates $inst
       break
     }
   }
 }
-puts "duplicate: [llength $candidates] input port and active configuration registers"
+puts "duplicate: [llength $candidates] input port data registers"
 
 # Follow a register to the tiles through its inverters or buffers
 # Other loads of the register, such as its own hold logic, stay off the chain.
@@ -152,19 +158,39 @@ foreach inst $candidates {
 }
 
 # Measure the registers with buffered nets
+# A register is split when its slack on the placement estimate is below the
+# margin of 100 ps, which stands for part of what the estimate misses: the
+# extracted window read 76 ps worse than on global route parasitics in slice
+# route 5. The floorplan's allowance bounds the copies. SLICE_DUP_MARGIN (ps)
+# sets another margin for a trial.
+set margin 100.0
+if {[info exists ::env(SLICE_DUP_MARGIN)]} {
+  set margin [expr {double($::env(SLICE_DUP_MARGIN))}]
+}
 lassign [repair_and_measure $candidates] slacks added
 set failing {}
 foreach inst $candidates {
-  if {[dict get $slacks $inst] < 0} {
+  if {[dict get $slacks $inst] < $margin} {
     lappend failing $inst
   }
 }
+set failing [lsort -command {apply {{a b} {
+  expr {[dict get $::slacks $a] < [dict get $::slacks $b] ? -1 : 1}
+}}} $failing]
+puts "duplicate: margin [format %.1f $margin] ps"
+set worst_slack [tcl::mathfunc::min {*}[dict values $slacks]]
+set counts {}
+foreach limit {0 50 100 150 200 250 300} {
+  lappend counts "[llength [lmap value [dict values $slacks] {expr {$value < $limit ? 1 : [continue]}}]] under $limit ps"
+}
+puts "duplicate: worst register slack [format %.1f $worst_slack] ps; [join $counts {, }]"
 puts "duplicate: [llength $failing] registers miss slack with one copy each"
 
 # Split the tile loads of every failing register in halves along the row
 # The half nearer to the register stays, and a copy takes the other. Other
 # loads stay with the original. Registers that still miss slack are split
-# again, up to three times.
+# again, up to three times, the worst first. The floorplan sized the strip for
+# copy_allowance copies at its worst cut, so splitting stops there.
 set family [dict create]
 set before [dict create]
 foreach inst $failing {
@@ -185,6 +211,10 @@ while {[llength $split] > 0 && $round < 3} {
     remove_buffers {*}$added
   }
   foreach inst $split {
+    if {$copies >= $allowance} {
+      puts "duplicate: the allowance of $allowance copies is reached, [$inst getName] and later ones stay as they are"
+      break
+    }
     lassign [tile_net $inst] net chain
     set loads [lmap iterm [$net getITerms] {expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}}]
     if {[llength $loads] < 2} continue
@@ -200,12 +230,12 @@ while {[llength $split] > 0 && $round < 3} {
     dict lappend family $original $copy
   }
   global_connect
-  if {$copies > $allowance} {
-    error "duplication needs $copies copies, more than the $allowance input nets the south strip was sized for"
-  }
   set members [concat {*}[dict values $family]]
   lassign [repair_and_measure $members] slacks added
-  set split [lmap inst $members {expr {[dict get $slacks $inst] < 0 ? $inst : [continue]}}]
+  set split [lmap inst $members {expr {[dict get $slacks $inst] < $margin ? $inst : [continue]}}]
+  set split [lsort -command {apply {{a b} {
+    expr {[dict get $::slacks $a] < [dict get $::slacks $b] ? -1 : 1}
+  }}} $split]
   puts "duplicate: round $round, $copies copies, [llength $split] registers still miss slack"
 }
 

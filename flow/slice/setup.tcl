@@ -15,14 +15,17 @@ proc slice_read {odb} {
 # Read the flow constraints, the wire model and the routing layers
 # The tile's timing view gives its pins no slew limit, so repair would leave the
 # long nets into them as slow as their drivers allow. Every pin is held to the
-# platform's 320 ps instead. The slice's own long nets run on M4 to M7, so
-# signal wires are estimated there rather than with the platform's average over
-# all layers.
+# platform's 320 ps instead. Signal wires are estimated with the platform's
+# correlated average over all layers, since global route lays the long spans
+# of the window and the configuration on M2 and M3 as well as M4 to M7.
+# Estimated on M4 to M7 alone, the window met with 148.5 ps to spare at
+# placement and missed by 231.5 ps routed and extracted (slice route 5); with
+# this average it missed by 127.6 ps at global route, and estimated on M2 and
+# M3 alone by 246.7 ps, with 24,093 cells (slice route 6, trials B and C).
 proc slice_constrain {} {
   read_sdc_strict $::env(SDC_FILE)
   set_max_transition 320 [current_design]
   source $::env(SET_RC_TCL)
-  set_wire_rc -signal -layers {M4 M5 M6 M7}
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
