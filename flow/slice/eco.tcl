@@ -6,13 +6,22 @@ slice_read_corners $::env(INPUT_ODB)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Extract the routed layout
-# The platform has one set of extraction rules, so both corners read the same file.
+# Extract the routed layout in a session of its own
+# Extraction drops the router's patches from its session, and this session
+# writes the database. Extracted here, slice route 5's ECO database lost every
+# patch: sign-off then found 23,315 M2 minimum area and 5,363 corner spacing
+# misses, 19,926 V1 vias without their M2 enclosure and an M2 shape missing
+# from the GDS. The platform has one set of extraction rules, so both corners
+# read the same file.
 set build [file dirname $::env(STAGE_ODB)]
 set spef $build/5_2_route.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
+file delete $spef
+set ::env(EXTRACT_SPEF) $spef
+exec openroad -exit -no_init -threads $::env(THREADS) \
+  [file join [file dirname [info script]] extract.tcl] > $build/logs/5_2_extract.log 2>@ stderr
+if {![file exists $spef]} {
+  error "eco: the extraction wrote no $spef, see $build/logs/5_2_extract.log"
+}
 proc read_parasitics {} {
   foreach corner {slow fast} {
     read_spef -corner $corner $::spef
