@@ -250,3 +250,13 @@ fill. The record of each run is linked in the first column.
      - not routed
      - 20,702 (own, after global route)
      - not recorded
+   * - `Slice ECO stage, patches <slice_eco_patches.rst>`_
+     - slice
+     - ECO stage rerun on the second release run's routed database
+     - -215.2 (extracted, ECO stage, unchanged)
+     - -77,039
+     - -15.1 (FF, before swaps); 153 swaps
+     - 0
+     - 67,318 patches kept (0 before the fix)
+     - 22,063 (own)
+     - not recorded
