@@ -260,3 +260,13 @@ fill. The record of each run is linked in the first column.
      - 67,318 patches kept (0 before the fix)
      - 22,063 (own)
      - not recorded
+   * - `Release, second try <release_try2.rst>`_
+     - tile and slice
+     - make signoff from a fresh clone of 0cacde8; tile SIGNOFF PASS (and --release), slice SIGNOFF OPEN
+     - slice -231.5 (sign-off); flat -386.8
+     - not recorded
+     - slice +0.1 (sign-off)
+     - 0 (slice)
+     - 0 (router); slice routing, DRC and LVS checks fail (patches)
+     - 22,063 (slice own, after global route)
+     - not recorded

@@ -13,27 +13,26 @@ copies of a hardened lane tile (`cdeq_tile`) do the arithmetic.
 
 ![Routed tile](runs/tile_route4.png)
 
-![Routed slice](runs/slice_route2.png)
+![Slice route 5, placement at global route](runs/slice_route5.png)
 
 The design is not signed off. The RTL is frozen at commit 497caf4. The tile
 is signed off: its full sign-off run gives SIGNOFF PASS (tile route 4,
-recorded at 416cd37). The slice is routed to GDS on the routed tile's views
-(slice route 2) and has had a full sign-off run: it misses setup by 382.6 ps
-at SS, hold in both modes, slew, port skew and IR drop, each listed in
-`signoff/pending` with its cause. A third slice route, with a stronger
-supply grid, split local clock trees and hold repair at global route, reached
-detailed routing and was stopped with 2,012 violations, all in the corner
-where the pass-through's input pins meet its first stage (runs/slice_route3.rst).
+recorded at 416cd37, and again in both release runs). The slice is routed to
+GDS on the routed tile's views (slice route 5) and its sign-off run gives
+SIGNOFF OPEN: setup misses by 231.5 ps at SS on the window into the tiles,
+2,137 pins exceed the slew limit, and the routing, DRC and LVS checks fail
+because the ECO stage dropped the router's patches (fixed at 1629a82, not yet
+rerun through sign-off). Hold, port skew and IR drop pass. Each open item is
+in `signoff/pending` with its cause. Release 1.0 is not made (see Release).
 
 ## Targets and results
 
 Figures are from the run records in `runs/`, at the commit named. The
-sign-off figures come from the runs recorded in `runs/signoff.csv`: the
-tile's at 416cd37 (SIGNOFF PASS), the slice's at d52540c (SIGNOFF OPEN).
-Slice route 4's full sign-off run was not recorded; its figures are in its
-run record. The first release run (f2b6620) rebuilt the tile to the same
-SIGNOFF PASS figures and routed slice route 5 clean, and stopped in the
-slice's ECO stage (runs/release_try1.rst).
+sign-off figures come from the runs recorded in `runs/signoff.csv` (the
+tile's at 416cd37, SIGNOFF PASS; the slice's at 83621ce) and from the second
+release run at 0cacde8 (runs/release_try2.rst), which rebuilt both levels
+from a fresh clone and repeated those figures exactly. The figures of this
+README are those of commit 0cacde8's build unless a row names another.
 
 | Target | Required | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -41,19 +40,21 @@ slice's ECO stage (runs/release_try1.rst).
 | Hold at SS and FF, tile | >= 0 | +6.4 ps at FF, the worst corner (sign-off) | tile route 4, 416cd37 |
 | Core clock, setup at SS, slice | 889 ps, slack >= 0 | -231.5 ps (sign-off, recorded; window into the tiles, 1,849 endpoints) | slice route 5, sign-off at 83621ce |
 | Hold, slice | >= 0 | +0.1 ps, met in both modes (sign-off, recorded, after the ECO stage's 153 swaps) | slice route 5, sign-off at 83621ce |
-| Flat timing, slice with 16 tiles | slack >= 0 | func setup -566.9 ps into the tiles at SS, -184.2 ps at FF; func hold +14.6 ps at SS, -22.3 ps at FF; shift hold -151.2 ps at SS; both levels routed and extracted | flat timing 2, f72bc30 |
+| Flat timing, slice with 16 tiles | slack >= 0 | func setup -386.8 ps into the tiles at SS, +27.6 ps at FF; func hold +18.5 ps at SS, +6.2 ps at FF; shift and `scan_en` modes pass at SS and FF; both levels routed and extracted | second release run (slice route 5, tile route 4), 0cacde8 |
 | Throughput | 16 samples per cycle | 16.000 (slice bench, workload) | slice bench, 8f45b50 |
 | Latency | constant, <= 11 cycles | 11 (slice bench, workload) | slice bench, 8f45b50 |
 | Bit-exact against the model | every word | all workload, limits, random and swap vectors match | both benches, 8f45b50 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | function checks, ddd4516 |
 | Tile cells | about 26,000 | 26,527 synthesized, 27,990 routed | tile route 4, 416cd37 |
-| Slice own cells | 12,000 (limit 24,000) | 19,475 placed, 23,223 routed | slice route 2, aacbf29 (sign-off d52540c) |
+| Slice own cells | 12,000 (limit 24,000) | 19,863 placed, 22,063 after global route | slice route 5, 0cacde8 |
 | Tile outline | 1:2, 58% starting utilization | 56.268 x 112.590 um core, 58.0% at the start, 62.8% routed; die 6,830.8 um2 against the 6,831 um2 goal | tile route 4, 416cd37 |
 | Channels between tiles | <= 10 um | 9.828 um | slice route 2 (block figures) |
-| SLVT share | <= 28% at each level | tile 25.8%, slice 4.6% (routed) | tile route 4, slice route 2 |
+| SLVT share | <= 28% at each level | tile 25.8%, slice 4.7% (after global route) | tile route 4, slice route 5 |
 | Static IR drop, tile | <= 0.5% per rail (its share of 3%) | 0.278% VDD, 0.298% VSS (fed where the slice's M6 straps cross its stripes) | tile route 4, 416cd37 |
-| Static IR drop, slice | <= 2.5% per rail | passes on both rails (sign-off of slice route 4, grid without the middle M6 pair); 7.36% and 7.87% in the recorded run of slice route 2 | slice route 4 (not recorded); d52540c (recorded) |
+| Static IR drop, slice | <= 2.5% per rail | passes on both rails (sign-off, with the middle M6 pair) | slice route 5, sign-off at 83621ce and 0cacde8 |
 | Router DRC | 0 | tile 0; slice 0 (seven iterations, 73 min at eight threads) | tile route 4, slice route 5 (f2b6620) |
+| Routing, DRC and LVS checks, slice | clean | fail: the ECO stage's extraction dropped the router's 67,318 patches (minimum area, corner spacing, V1 enclosure, one M2 shape missing from the GDS); fixed at 1629a82, not yet through a full sign-off run | slice route 5, 0cacde8 (runs/slice_eco_patches.rst) |
+| Setup at SS, slice, global route | slack >= 0 | -127.6 ps with wires estimated at the platform's average (was -155.3 ps) | slice route 6 trial B, 0fddfc4 |
 | DRC and LVS decks, tile | clean | pass | tile route 4, 416cd37 |
 | Global route overflow, slice | 0 | 0 | slice route 5, f2b6620 |
 | Power, tile | | 18.50 mW on the workload | tile route 4, 416cd37 |
@@ -75,44 +76,50 @@ with the stage path and duplication tables. Design review rows 9, 12, 14, 17,
 
 Open, each with its figure and cause in `signoff/pending` or the run records:
 
-- Slice setup: -458.6 ps at SS in the sign-off run of slice route 4 (core
-  reset into tile 15 and the window), 3,090 endpoints; slice route 5, whose
-  core reset and window valid bit get repeater chains, reads -215.2 ps
-  extracted in its ECO stage, on the window wires into the east tiles. Slew
-  over 320 ps on 3,831 pins in slice route 4. Layer assignment at global
-  route did not close the window (runs/slice_route4.rst); the register
-  copies that the plan allows (review row 16) are not built.
-- Slice hold at FF: -8.0 ps on five first pass-through stage flops in slice
-  route 4's sign-off; in slice route 5 the input port registers miss by
-  -15.1 ps extracted, -9.3 ps after the ECO stage's 153 threshold swaps. The
-  ECO stage's delay cell insertion stopped the session in its incremental
-  detailed route, so the stage keeps to swaps unless `SLICE_ECO_INSERT` is 1.
-- Slice route 5's recorded sign-off (83621ce): SIGNOFF FAIL on slack
-  (setup -231.5 ps), electrical (slew, 2,137 pins), and new routing, DRC and
-  LVS misses by the south centre (x 550 to 577 um) that the router did not
-  report; their cause is not traced. Hold, port skew and IR drop pass.
-- Flat timing of the routed slice with its tiles: func setup -566.9 ps into
-  the tiles at SS, hold -22.3 ps at FF inside the slice (in_valid), scan
-  flop hold -4.1 ps at FF inside the slice (slice route 2 with tile route 3).
+- Slice setup at SS: -231.5 ps on the window into the tiles (1,849
+  endpoints), slew over 320 ps on 2,137 pins (slice route 5, sign-off
+  recorded at 83621ce and repeated in the second release run). The cause is
+  repeater spans sized on an estimate of M4 to M7 for wires that global route
+  lays partly on M2 and M3 (runs/slice_route6.rst). Slice route 6's trials
+  estimate the wires with the platform's average and copy the worst input
+  port data registers: -127.6 ps at global route (was -155.3 ps), TNS
+  -11,750 ps (was -55,044 ps); its copy of `in_data_q[303]` misses its input
+  budget by 41.6 ps there. Not yet routed through sign-off.
+- Slice routing, DRC and LVS checks: the ECO stage's extraction dropped all
+  67,318 router patches (runs/slice_eco_patches.rst). Fixed at 1629a82; on
+  the same routed database the routing and LVS checks then passed in a
+  partial sign-off run. The DRC deck was not rerun, and the rows stay on the
+  pending list until a full run passes them.
+- Flat timing of the routed slice with its tiles (second release run, slice
+  route 5 with tile route 4): func setup -386.8 ps at SS into the tiles
+  (`in_data_q[314]` through `g_lane[0].u_tile/win_data[314]`); func hold at
+  SS +18.5 ps; the other five runs (func at FF, shift and `scan_en` at SS
+  and FF) pass, worst hold +6.2 ps at FF.
 - The tile's window delay cells: three clock tree changes moved the hold
   misses but did not reduce the count (runs/tile_window_hold.rst).
 - The Liberty views differ from flat timing by more than the 10 ps or 3%
-  tolerance on 52 of 100 boundary figures: the views' setup and hold arcs
-  carry no OCV derate, their earliest arrivals are their latest, and the
-  tile's constraints ignore the slews that the slice gives its pins.
+  tolerance on 42 of 100 boundary figures (second release run; 52 on slice
+  route 2): the views' setup and hold arcs carry no OCV derate, their
+  earliest arrivals are their latest, and the tile's constraints ignore the
+  slews that the slice gives its pins.
 - Reach: the model at 6 clusters misses the reference paper's pre-FEC BER of
   3.8e-3 on every link from 5 to 60 km, by 3 to 5 times from 40 km up, with no
   link noise; the ideal filter of the paper's tap equation misses up to 35 km
   as well (doc/reach_table.inc).
-- Release 1.0: the first `make signoff` from a fresh clone (f2b6620, 3 h 55
-  min) gave SIGNOFF PASS for the tile and stopped in the slice's ECO stage,
-  so the slice's sign-off and the checks that read its views failed
-  (runs/release_try1.rst). Its hand-off document step also failed on a
-  missing "Pins by edge" table in the integration notes, not traced yet. No
-  release is tagged.
+- Release 1.0 is not made (see Release).
 - The four-state run of the slice RTL compiles in Icarus in 30 to 40 minutes,
   because of the bit-level generate loops of the adders. It runs in
   `make signoff` only.
+
+## Release
+
+No release is tagged. The second release run (runs/release_try2.rst),
+`make signoff` from a fresh clone of 0cacde8 on a new machine, gave SIGNOFF
+PASS for the tile (and its `signoff run --release`: PASS) and SIGNOFF OPEN
+for the slice: the slice is not signed off. Its routing, DRC and LVS
+failures came from a flow defect found in that run and fixed at 1629a82, so
+no tag was made on 0cacde8 and the slice's `--release` run was not made. The
+first try (f2b6620) stopped in the slice's ECO stage (runs/release_try1.rst).
 
 ## Using it
 
