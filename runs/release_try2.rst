@@ -36,7 +36,9 @@ What it gave
   failed in 1 of 6 runs: func setup at SS -386.8 ps into the tiles
   (``in_data_q[314]`` through ``g_lane[0].u_tile/win_data[314]``), with func
   hold at SS +18.5 ps; func at FF (+27.6 ps setup, +6.2 ps hold), shift and
-  ``scan_en`` at SS and FF passed, with no unclocked register.
+  ``scan_en`` at SS and FF passed, with no unclocked register. The four-state
+  runs passed on the RTL (compile 1,645 s) and on the slice netlist: no
+  output X or Z after both resets.
 
 Release 1.0 is not made
 -----------------------

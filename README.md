@@ -135,8 +135,8 @@ The test command, which CI runs through `.ci/run`:
 It checks the model, regenerates the vectors and compares them, runs both
 benches with their mutants and coverage through `signoff`, builds the tile
 through placement, runs the early sign-off of both levels and the floorplan
-check, four steps at a time. It took 8 min 12 s on a clean clone with an
-empty HOME at commit fa79fb2.
+check, four steps at a time. It took 9 min 35 s on a clean clone with an
+empty HOME at commit 96b9a47, beside other jobs on the same machine.
 
 Other targets:
 
