@@ -84,7 +84,8 @@ handoff-liberty-check:
 # Each check against bad inputs and the hand-off; the tests take the same make variables
 HANDOFF_TEST_VARS = TILE_BUILD=$(TILE_BUILD) SLICE_BUILD=$(SLICE_BUILD) SLICE_TILE_VIEWS=$(SLICE_TILE_VIEWS) \
 	SLICE_TILE_GDS=$(SLICE_TILE_GDS) HANDOFF=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_JOBS=$(HANDOFF_JOBS)
-handoff-test:
+# The tile view test feeds the placed tile's views as a bad input, so they are built first.
+handoff-test: tile-views-placed
 	@status=0; \
 	cd $(HANDOFF_ROOT) && for test in lef tile_view liberty; do \
 	  bash tests/run_handoff_$${test}_test.sh $(HANDOFF_TEST_VARS) || status=1; \
