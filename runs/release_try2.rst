@@ -4,7 +4,8 @@ Release run, second try
 ``make signoff`` from a fresh clone of 0cacde8, with ``build/`` an empty
 folder on a new machine, run once end to end (eight threads for the slice,
 six for the tile, the tile's sign-off at four jobs beside the slice's flow,
-the slice's sign-off at eight). It started at 16:57 UTC; the figures below were read from its log while its last checks ran.
+the slice's sign-off at eight). It took 21,796 s (6 h 3 min,
+with other jobs on the machine) and exited 2.
 
 What it gave
 ------------
@@ -39,6 +40,15 @@ What it gave
   ``scan_en`` at SS and FF passed, with no unclocked register. The four-state
   runs passed on the RTL (compile 1,645 s) and on the slice netlist: no
   output X or Z after both resets.
+- The bad-input tests: scan shift 8 of 8, four-state 5 of 5, hand-off LEF
+  12 of 12 and Liberty 4 of 4 passed. The flat timing test passed 13 of 14:
+  its ``signed_off_levels`` case expects flat timing to pass on the built
+  levels, and it does not while the slice misses setup; the case stays in as
+  a listed miss. The hand-off tile view test passed 3 of 4: its
+  ``placed_views`` case read the placed tile's views, which ``make signoff``
+  never built from a fresh clone. ``handoff-test`` now builds them first
+  (4b06614); rerun on this build after the release run, the test passed 4 of
+  4, with LEF 12 of 12 and Liberty 4 of 4.
 
 Release 1.0 is not made
 -----------------------
