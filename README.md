@@ -114,12 +114,16 @@ Open, each with its figure and cause in `signoff/pending` or the run records:
 ## Release
 
 No release is tagged. The second release run (runs/release_try2.rst),
-`make signoff` from a fresh clone of 0cacde8 on a new machine, gave SIGNOFF
-PASS for the tile (and its `signoff run --release`: PASS) and SIGNOFF OPEN
+`make signoff` from a fresh clone of 0cacde8 on a new machine (6 h 3 min,
+exit 2), gave SIGNOFF PASS for the tile (and its `signoff run --release`: PASS) and SIGNOFF OPEN
 for the slice: the slice is not signed off. Its routing, DRC and LVS
 failures came from a flow defect found in that run and fixed at 1629a82, so
 no tag was made on 0cacde8 and the slice's `--release` run was not made. The
 first try (f2b6620) stopped in the slice's ECO stage (runs/release_try1.rst).
+Its other failed steps: flat timing (SS func), the Liberty view check, the
+flat timing test's case that expects the built levels to pass, and the hand-off
+tile view test, whose placed views `make signoff` did not build (fixed at
+4b06614).
 
 ## Using it
 
