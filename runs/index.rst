@@ -270,3 +270,13 @@ fill. The record of each run is linked in the first column.
      - 0 (router); slice routing, DRC and LVS checks fail (patches)
      - 22,063 (slice own, after global route)
      - not recorded
+   * - `Slice route 6, trial B routed <slice_route6.rst>`_
+     - slice
+     - detailed route clean, ECO stage (no sign-off)
+     - -116.2 (extracted, ECO stage)
+     - -15,134
+     - -21.1 (FF, before swaps); -10.6 after 266 swaps
+     - 0
+     - 0 (router)
+     - 20,702 (own)
+     - not recorded

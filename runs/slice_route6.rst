@@ -5,8 +5,8 @@ Three trials of the slice's placement and global route stages, on the tile
 views that the second release run built (identical to tile route 4's), six
 threads, each from the regions stage on. They change the wire model that
 placement repairs against and let the duplication stage copy input port
-registers before the window's loads are buffered. None was detail-routed in
-this record. The picture is trial B's placement at global route (scripts
+registers before the window's loads are buffered. Trial B, taken into the
+flow, was then detail-routed and run through the ECO stage (below). The picture is trial B's placement at global route (scripts
 ``layout_boxes.tcl`` and ``layout_picture.py``): tiles grey, the pass-through
 stages purple, the configuration orange and the input port registers blue.
 
@@ -122,3 +122,27 @@ What trial B leaves
 - Trial B's figures come from its first run; a rerun from the committed
   scripts, for the picture, repeated the placement figures (71.3 ps, 5
   copies, 19,099 cells).
+
+Detailed route and ECO stage of trial B
+---------------------------------------
+
+From trial B's global route database, at eight threads (1629a82's ECO stage,
+extraction in its own session). The first detailed route was stopped by the
+kernel's out-of-memory killer in its second iteration, beside the release
+run's flat timing (two sessions of 7 GB) and a scratch sign-off run; the
+second ran alone with the release run's last checks.
+
+- Detailed route: 13,587, 2,578, 1,903, 73, 7, 7, 0 violations in seven
+  iterations, 5,310 s.
+- ECO stage, extracted: setup at SS -116.2 ps (TNS -15,134 ps; slice route
+  5: -215.2 ps, TNS -77,039 ps), worst ``in_data_q[253]`` to
+  ``g_lane[15].u_tile/win_data[13]``, then the configuration
+  (``u_config.active_coef[91]`` to ``g_lane[14].u_tile/act_coef[91]``,
+  -109.0 ps). Hold at FF -21.1 ps before its swaps (TNS -1,233.7 ps), 266
+  threshold swaps, 136 endpoints still under 6 ps; its report after the
+  swaps reads -10.6 ps at ``in_data_q[579]``, all of them input port
+  registers.
+- Own cells 20,702, SLVT 5.1%.
+
+The names, final report, GDS and sign-off stages were not run on it in this
+record.
