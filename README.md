@@ -84,7 +84,9 @@ Open, each with its figure and cause in `signoff/pending` or the run records:
   estimate the wires with the platform's average and copy the worst input
   port data registers: -127.6 ps at global route (was -155.3 ps), TNS
   -11,750 ps (was -55,044 ps); its copy of `in_data_q[303]` misses its input
-  budget by 41.6 ps there. Not yet routed through sign-off.
+  budget by 41.6 ps there. Routed clean, its ECO stage reads -116.2 ps
+  extracted at SS (slice route 5: -215.2 ps) and hold at FF -10.6 ps on input
+  port registers after 266 swaps; not yet through sign-off.
 - Slice routing, DRC and LVS checks: the ECO stage's extraction dropped all
   67,318 router patches (runs/slice_eco_patches.rst). Fixed at 1629a82; on
   the same routed database the routing and LVS checks then passed in a
