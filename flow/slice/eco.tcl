@@ -1,4 +1,4 @@
-# Slice hold repair on the routed layout
+# Slice setup and hold repair on the routed layout
 
 source [file join [file dirname [info script]] setup.tcl]
 source $::env(PROJECT_DIR)/flow/common/eco.tcl
@@ -41,10 +41,37 @@ set report $::env(REPORTS)/eco.rpt
 file delete $report
 slice_summary "eco: routed layout, extracted parasitics" $report
 
-# Repair hold by threshold swaps towards RVT
-# A swap keeps every pin shape, so no wire is touched. The margin leaves the
-# 4 to 6 ps by which flat timing reads hold inside the slice worse.
+# Repair setup by threshold swaps towards SLVT, pass by pass until a pass finds none
+# A swap keeps every pin shape, so no wire is touched. SLVT stays far under the
+# requirements' 28% of cells (slice route 6: 5.1% before, 6.2% after 700 swaps), and a
+# swap is kept only where hold at every pin of the cell stays 8 ps or more. On slice
+# route 6 the swaps took setup at SS from -116.2 to -42.1 ps in the final report at
+# a target of 0 ps; what is left are repeater spans of the strip whose wires, not
+# their drivers, take the time.
 set eco_reference_cells [eco_reference_registers]
+set ::eco_allow_slvt 1
+# Slack read in the session after swaps came out 12.6 ps better than the final report's
+# (slice route 6: -29.5 against -42.1 ps at SS), so each pass starts from timing
+# recomputed on the parasitics read anew, and aims at 10 ps.
+set setup_swaps 0
+for {set pass 1} {$pass <= 6} {incr pass} {
+  set swaps [eco_swap max 10 8]
+  puts "eco: setup pass $pass, $swaps threshold swaps"
+  incr setup_swaps $swaps
+  if {$swaps == 0} {
+    break
+  }
+  read_parasitics
+}
+set ::eco_allow_slvt 0
+set channel [open $report a]
+puts $channel "eco: $setup_swaps threshold swaps for setup"
+close $channel
+puts "eco: $setup_swaps threshold swaps for setup"
+
+# Repair hold by threshold swaps towards RVT
+# The margin leaves the 4 to 6 ps by which flat timing reads hold inside the
+# slice worse.
 set hold_swaps [eco_swap min 6 10]
 set channel [open $report a]
 puts $channel "eco: $hold_swaps threshold swaps for hold"
