@@ -24,6 +24,27 @@ foreach inst [$block getInsts] {
 }
 puts "duplicate: [llength $candidates] input port data registers"
 
+# The active bank is copied whole to the strip's quarter points (design review
+# row 16): one copy drives lanes 0 to 7 and one lanes 8 to 15, each at the
+# centroid of its tile pins, and the original keeps only its own hold loop in
+# the bank. From the middle of the row, the configuration chains took four
+# repeater spans to the outer tiles, and slice route 6's worst configuration
+# paths after its ECO stage missed setup at SS by 42.1 ps on them
+# (u_config.active_coef[91] to g_lane[14]). From a quarter point they take two.
+# Judged at global route in trial D of slice route 7, the copies took the
+# configuration from -60.9 to +69.6 ps but crowded the strip, and the window
+# fell from -127.6 to -404.4 ps, so they are made only where
+# SLICE_ACTIVE_COPIES is 1.
+set active {}
+if {[info exists ::env(SLICE_ACTIVE_COPIES)] && $::env(SLICE_ACTIVE_COPIES) == 1} {
+  foreach inst [$block getInsts] {
+    if {[string match u_config.active_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+      lappend active $inst
+    }
+  }
+}
+puts "duplicate: [llength $active] active bank registers to copy"
+
 # Follow a register to the tiles through its inverters or buffers
 # Other loads of the register, such as its own hold logic, stay off the chain.
 proc tile_net {inst} {
@@ -102,9 +123,11 @@ proc centroid {iterms} {
 # Copy a register with its output chain and give the copy some of its loads
 # The copy shares the original's D, clock and scan enable nets, so the two
 # always hold the same value. Its scan input is stitched with the rest.
-proc copy_register {inst chain loads number} {
+proc copy_register {inst chain loads number {group ""}} {
   set block $::block
-  set group [$inst getGroup]
+  if {$group eq ""} {
+    set group [$inst getGroup]
+  }
   set name [$inst getName]_copy$number
   set copy [odb::dbInst_create $block [$inst getMaster] $name]
   foreach pin {CLK D SE} {
@@ -167,7 +190,11 @@ set margin 100.0
 if {[info exists ::env(SLICE_DUP_MARGIN)]} {
   set margin [expr {double($::env(SLICE_DUP_MARGIN))}]
 }
-lassign [repair_and_measure $candidates] slacks added
+lassign [repair_and_measure [concat $candidates $active]] slacks added
+set active_before [dict create]
+foreach inst $active {
+  dict set active_before $inst [dict get $slacks $inst]
+}
 set failing {}
 foreach inst $candidates {
   if {[dict get $slacks $inst] < $margin} {
@@ -239,6 +266,46 @@ while {[llength $split] > 0 && $round < 3} {
   puts "duplicate: round $round, $copies copies, [llength $split] registers still miss slack"
 }
 
+# Copy the active bank
+# Each tile pin that an active register reaches goes to the copy of its half of
+# the row. The copies share the original's D, clock and scan enable nets, so all
+# three hold the same value.
+set active_family [dict create]
+if {[llength $active] > 0} {
+if {[llength $added] > 0} {
+  remove_buffers {*}$added
+  set added {}
+}
+set south_group [$block findGroup south]
+set active_fanout [dict create]
+foreach inst $active {
+  set found [tile_net $inst]
+  if {$found eq ""} {
+    puts "duplicate: [$inst getName] reaches no tile through inverters or buffers, left alone"
+    continue
+  }
+  lassign $found net chain
+  set halves [dict create west {} east {}]
+  foreach iterm [$net getITerms] {
+    set cell [$iterm getInst]
+    if {![[$cell getMaster] isBlock]} continue
+    if {![regexp {g_lane\\?\[(\d+)\\?\]} [$cell getName] -> lane]} continue
+    dict lappend halves [expr {$lane < 8 ? "west" : "east"}] $iterm
+  }
+  dict set active_fanout $inst [llength [concat {*}[dict values $halves]]]
+  set members {}
+  foreach half {west east} number {1 2} {
+    if {[llength [dict get $halves $half]] == 0} continue
+    lappend members [copy_register $inst $chain [dict get $halves $half] $number $south_group]
+  }
+  dict set active_family $inst $members
+}
+global_connect
+set active_members [concat {*}[dict values $active_family]]
+lassign [repair_and_measure $active_members] active_slacks added
+puts "duplicate: [llength $active_members] copies of [dict size $active_family] active bank registers"
+}
+
 # Write the duplication table
 file mkdir $::env(REPORTS)
 set table [open $::env(REPORTS)/duplication.tsv w]
@@ -247,6 +314,11 @@ dict for {original members} $family {
   set after [tcl::mathfunc::min {*}[lmap inst $members {dict get $slacks $inst}]]
   puts $table [format "%s\t%d\t%d\t%.1f\t%.1f" [string map {\\ {}} [$original getName]] \
     [dict get $fanout $original] [expr {[llength $members] - 1}] [dict get $before $original] $after]
+}
+dict for {original members} $active_family {
+  set after [tcl::mathfunc::min {*}[lmap inst $members {dict get $active_slacks $inst}]]
+  puts $table [format "%s\t%d\t%d\t%.1f\t%.1f" [string map {\\ {}} [$original getName]] \
+    [dict get $active_fanout $original] [llength $members] [dict get $active_before $original] $after]
 }
 close $table
 puts "duplicate: $copies copies of [dict size $family] registers, table in $::env(REPORTS)/duplication.tsv"

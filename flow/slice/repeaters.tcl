@@ -130,17 +130,51 @@ dict for {lane tile} $tiles {
 if {[llength $removed] > 0} {
   remove_buffers {*}[lsort -unique $removed]
 }
-set lanes [lsort -integer [dict keys $tiles]]
-set middle [expr {[llength $lanes] / 2}]
-set west_chain [lrange $lanes 0 [expr {$middle - 1}]]
-set east_chain [lsort -integer -decreasing [lrange $lanes $middle end]]
+# A pin that one net reaches in every lane gets a west chain for lanes 0 to 7
+# and an east chain for lanes 8 to 15, from the middle of the row. Where the
+# active bank has a copy for each half of the row (duplicate.tcl,
+# SLICE_ACTIVE_COPIES), the lanes are grouped by the net that reaches them, and
+# each group's chains run outwards from its driver: the lanes west of it from
+# the west end inwards, and those east of it from the east end.
+proc root_chains {pin} {
+  set groups [dict create]
+  dict for {lane tile} $::tiles {
+    set net [[$tile findITerm $pin] getNet]
+    dict lappend groups $net $lane
+  }
+  if {[dict size $groups] == 1} {
+    set lanes [lsort -integer [dict keys $::tiles]]
+    set middle [expr {[llength $lanes] / 2}]
+    return [list [lrange $lanes 0 [expr {$middle - 1}]] [lsort -integer -decreasing [lrange $lanes $middle end]]]
+  }
+  set chains {}
+  dict for {net lanes} $groups {
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} {
+      error "repeaters: $pin of lanes $lanes has no driver"
+    }
+    set x [centre_x [$driver getInst]]
+    set west {}
+    set east {}
+    foreach lane [lsort -integer $lanes] {
+      if {[centre_x [dict get $::tiles $lane]] < $x} {
+        lappend west $lane
+      } else {
+        lappend east $lane
+      }
+    }
+    lappend chains $west [lsort -integer -decreasing $east]
+  }
+  return $chains
+}
 set config_count 0
 foreach pin [dict keys $roots] {
-  foreach chain [list $west_chain $east_chain] {
+  foreach chain [root_chains $pin] {
     set next {}
     foreach {outer inner} $chain {
       set loads {}
       foreach lane [list $outer $inner] {
+        if {$lane eq ""} continue
         lappend loads [sta::find_pin "[[dict get $tiles $lane] getName]/$pin"]
       }
       if {$next ne ""} {
