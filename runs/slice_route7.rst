@@ -1,7 +1,7 @@
 Slice route 7, trial D: copies of the active bank at the quarter points
 ======================================================================
 
-One trial of the duplication, placement, clock tree and global route stages,
+Two trials of the duplication, placement, clock tree and global route stages,
 from slice route 6's global placement database (the database that
 ``make slice-place`` builds from the committed scripts, on the tile views of
 the release runs), four threads. It copies every register of the active
@@ -84,9 +84,19 @@ moves window wires from M6 to M2 and M4. The copies stand packed at the top
 of the strip under the two channels (the picture), where the window wires of
 every tile pass along the strip and rise into the tiles.
 
-Not taken. A further attempt would spread the copies over the strip's height
-at the quarter points, or copy only the bits whose routed paths miss, chosen
-from a measurement that includes the configuration chains.
+Trial D2 spread each half's 171 copies and their inverters over a box of
+40 x 7.3 um at the strip's top, at a third of its area, instead of one point
+(the copies' placement in ``flow/slice/duplicate.tcl`` now does this). At
+global route: window -402.2 ps, configuration -1.7 ps, overflow 5, wire
+length 2,478,342 um, M2 demand 22.09%, M6 41.67%. Spreading the copies
+changed neither the wire length nor the layers: the cost is not the crowding
+at the quarter points but the strip's extra wires (each bit's D net now runs
+from the bank to both quarter points beside the chains), which push the
+window wires off M6.
+
+Not taken. A further attempt would copy only the bits whose routed paths
+miss, chosen from a measurement that includes the configuration chains, or
+move the tile's configuration pins towards the strip (a tile change).
 
 Default path
 ------------

@@ -300,6 +300,66 @@ foreach inst $active {
   }
   dict set active_family $inst $members
 }
+# Spread each half's copies and their inverters over a box of the strip at the
+# half's centroid, 40 um wide and as tall as they need at a third of its area,
+# from the strip's top down, rather than all at one point: packed at the
+# centroid, in trial D, they crowded the window wires that rise there.
+set south_box [lindex [lsort -command {apply {{a b} {
+  expr {[$a yMax] > [$b yMax] ? -1 : 1}
+}}} [[$south_group getRegion] getBoundaries]] 0]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set dbu [$block getDbUnitsPerMicron]
+foreach number {1 2} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[string match u_config.active_*_copy$number [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  if {[llength $cells] == 0} continue
+  set chain_cells {}
+  foreach inst $cells {
+    set net [[$inst findITerm QN] getNet]
+    foreach iterm [$net getITerms] {
+      set cell [$iterm getInst]
+      if {$cell ne $inst && [string match *_copy$number [$cell getName]] && ![[$cell getMaster] isSequential]} {
+        lappend chain_cells $cell
+      }
+    }
+  }
+  set all [concat $cells $chain_cells]
+  set area 0.0
+  set sum_x 0.0
+  foreach inst $all {
+    set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+    set sum_x [expr {$sum_x + [lindex [$inst getLocation] 0]}]
+  }
+  set width [expr {40 * $dbu}]
+  set rows [expr {int(ceil($area * 3 / $width / $row_height))}]
+  set centre [expr {round($sum_x / [llength $all])}]
+  set left [expr {max([$south_box xMin], $centre - $width / 2)}]
+  set top [$south_box yMax]
+  set per_row [expr {int(ceil(double([llength $cells]) / $rows))}]
+  set index 0
+  foreach inst [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $cells] {
+    set row [expr {$index / $per_row}]
+    set column [expr {$index % $per_row}]
+    set x [expr {$left + $column * $width / $per_row}]
+    set y [expr {$top - ($row + 1) * $row_height}]
+    $inst setLocation $x $y
+    set net [[$inst findITerm QN] getNet]
+    foreach iterm [$net getITerms] {
+      set cell [$iterm getInst]
+      if {$cell in $chain_cells} {
+        $cell setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+      }
+    }
+    incr index
+  }
+  puts [format "duplicate: %d copies of the bank's half %d spread over %.1f x %.1f um at x %.1f um" \
+    [llength $cells] $number [expr {double($width) / $dbu}] [expr {double($rows * $row_height) / $dbu}] \
+    [expr {double($left + $width / 2) / $dbu}]]
+}
 global_connect
 set active_members [concat {*}[dict values $active_family]]
 lassign [repair_and_measure $active_members] active_slacks added

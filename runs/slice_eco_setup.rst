@@ -1,0 +1,81 @@
+Slice ECO stage, setup swaps (slice route 6, ECO 2)
+===================================================
+
+Slice route 6's routed database (the one recorded in runs/slice_route6.rst,
+built from the committed scripts in ``build/``), with the ECO stage of
+0acafc3, then the names, final report and GDS stages, at eight threads, and a
+sign-off run of the slice with ``--only`` (listed below). The layout is slice
+route 6's: no wire moves in this stage.
+
+Cause
+-----
+
+After detailed route, slice route 6's ECO stage read setup at SS -116.2 ps
+(TNS -15,134 ps) on the window and configuration paths, whose cells were
+mostly LVT: the stage only swapped cells towards RVT for hold, and SLVT stood
+at 5.1% of the slice's cells against the requirements' 28%.
+
+Fix
+---
+
+The ECO stage (``flow/slice/eco.tcl``) now first swaps cells on the failing
+setup paths towards SLVT, pass by pass, each pass on timing recomputed from
+the parasitics read anew, aiming at +10 ps; a swap stands only where it
+helps its endpoint and leaves hold at every pin of the cell at 8 ps or more.
+The hold swaps towards RVT follow, as before. A swap keeps every pin shape, so
+the routing stays as it is.
+
+- First version (target 0 ps, no rereading of the parasitics): 702 swaps;
+  the stage's own report read -29.5 ps after them, the final report -42.1 ps
+  (TNS -2,534 ps). Slack read in the session after swaps was 12.6 ps better
+  than on a fresh session, hence the passes and the target.
+- Committed version: passes of 929, 16 and 0 swaps (945), then the same 266
+  hold swaps; SLVT 6.7% of the slice's own 20,702 cells.
+
+Figures
+-------
+
+============================  ==========================  ==========================
+Figure                        before (ECO stage report)   after (final report)
+============================  ==========================  ==========================
+setup at SS, func             -116.2 ps, TNS -15,134 ps   -42.1 ps, TNS -395.9 ps
+hold at FF, func              -21.1 ps before its swaps   -6.9 ps, TNS -141.9 ps
+setup at SS, shift            not reported                +1,163.8 ps
+SLVT share                    5.1%                        6.7%
+============================  ==========================  ==========================
+
+Sign-off run
+------------
+
+``signoff run signoff/cdeq_slice.toml -j 4 --only lock,size,equiv,rtl,
+structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,
+lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,
+goals`` on this build (25 min, beside the third release run). Left out: the
+function checks (the RTL is frozen and they pass in CI), gatesim, the DRC
+deck (no wire moved from slice route 6, whose DRC the release run checks),
+rebuilt, levels, faults and record. Verdict SIGNOFF FAIL, 19 checks passed::
+
+    FAIL  slack        27 of 30 items passed
+          hold/func/FF: -0.00028 ns, in_data[542] to in_data_q[542]; 1 of 16458 endpoints
+          hold/shift/FF: the same endpoint
+          setup/func/SS: -0.042099 ns, u_config.active_coef[91]/QN to
+                         g_lane[14].u_tile/act_coef[91]; 121 of 16461 endpoints miss
+    OPEN  electrical   slew/func/SS 809 pins over (worst wire85059/A 483.5 ps),
+                       TT 368, FF 341; shift SS 491, TT 181, FF 170
+    PASS  routing, lvs, equiv, rtl, crossings, clocks, ir, power, sdc, ...
+    ERROR goals        the bench figures of its goals were not measured (bench not run)
+
+- Setup: -42.1 ps at SS, the same as the flow's final report, against
+  -231.5 ps for slice route 5 (1,849 endpoints). Of the 121 endpoints, by the
+  flow's own reading: 75 window pins, 33 ``act_coef``, 9 ``act_index``, one
+  ``act_out_shift``, two ``win_valid`` and the copy of ``in_data_q[303]``.
+  TT and FF pass.
+- Hold: one input port register misses by 0.28 ps at FF; its HB4 port buffer
+  is already RVT, the slowest flavour the swaps have.
+- Slew: 809 pins at SS (slice route 5: 2,137), the strip's long wires.
+- The routing and LVS checks pass with the router's patches kept (the fix of
+  1629a82), and equivalence passes with the input register copies and the
+  swaps.
+
+What remains is in the wires, not the drivers: the configuration chains'
+spans and the window spans (runs/slice_route7.rst).
