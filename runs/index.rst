@@ -280,3 +280,23 @@ fill. The record of each run is linked in the first column.
      - 0 (router)
      - 20,702 (own)
      - not recorded
+   * - `Slice route 6, ECO stage with setup swaps <slice_eco_setup.rst>`_
+     - slice
+     - ECO stage (945 setup and 266 hold swaps), GDS, partial sign-off run (SIGNOFF FAIL: slack; slew open)
+     - -42.1 (sign-off, 121 endpoints)
+     - -395.9 (final report)
+     - -0.28 (FF, sign-off, one endpoint)
+     - 0
+     - 0 (router); routing and LVS checks pass
+     - 20,702 (own)
+     - 4,664.2
+   * - `Slice route 7, trials D and D2 <slice_route7.rst>`_
+     - slice
+     - global route, copies of the active bank at the quarter points (not taken)
+     - -404.4 (D), -402.2 (D2), global route parasitics
+     - -182,187 (D)
+     - +10.0 (FF, D, after the repair at global route)
+     - 8 (D), 5 (D2)
+     - not routed
+     - 22,354 (own, D)
+     - not recorded
