@@ -79,3 +79,35 @@ rebuilt, levels, faults and record. Verdict SIGNOFF FAIL, 19 checks passed::
 
 What remains is in the wires, not the drivers: the configuration chains'
 spans and the window spans (runs/slice_route7.rst).
+
+Repair with new cells on the routed layout: an attempt
+------------------------------------------------------
+
+``flow/slice/eco_route.tcl`` (not a stage of the flow) was run by hand on the
+same ECO database, with the parasitics that the ECO stage extracted and the
+flow's 320 ps slew limit: it opens the planned chains' nets to repair,
+removes the fillers, starts an incremental global route, runs
+``repair_design`` (911 slew misses, 486 buffers, 14 cells resized),
+``repair_timing -setup`` (4 endpoints under its 5 ps margin on these
+parasitics; not all mended, RSZ-0062) and ``repair_timing -hold`` (108
+endpoints under 4 ps), moves the new cells into the nearest region or
+channel as the placement stage does, legalizes only the new and resized
+cells (580 new, 14 resized; at most 4.7 um moved), and routes again the nets
+on their pins.
+
+- First runs: the legalizer failed (DPL-0036) until new cells joined the
+  regions; then the session crashed after legalization on cells that repair
+  had removed, so no buffer is removed now; then the new cells were counted
+  as resized fillers (they reuse the fillers' places in the database), so
+  the count is taken after the fillers are removed.
+- Three runs reached the detailed route. Its track assignment took the same
+  148,801 vertical and 126,231 horizontal wires as slice route 6's full
+  route, and the session reached 27 GB in the first iteration. Beside the
+  third release run's sign-off, each was stopped before its first
+  iteration ended, twice by a watch on free memory that protected the
+  release run and once by hand. No figure of the repaired layout exists.
+
+Next: find why the incremental detailed route takes every net (the wires
+that ``global_route -end_incremental`` keeps, or the router's own choice of
+nets), or run it alone on the machine, as a stage between the ECO stage and
+the names stage.
