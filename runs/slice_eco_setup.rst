@@ -100,11 +100,11 @@ on their pins.
   had removed, so no buffer is removed now; then the new cells were counted
   as resized fillers (they reuse the fillers' places in the database), so
   the count is taken after the fillers are removed.
-- Three runs reached the detailed route. Its track assignment took the same
+- Four runs reached the detailed route. Its track assignment took the same
   148,801 vertical and 126,231 horizontal wires as slice route 6's full
   route, and the session reached 27 GB in the first iteration. Beside the
   third release run's sign-off, each was stopped before its first
-  iteration ended, twice by a watch on free memory that protected the
+  iteration ended, three times by a watch on free memory that protected the
   release run and once by hand. No figure of the repaired layout exists.
 
 Next: find why the incremental detailed route takes every net (the wires

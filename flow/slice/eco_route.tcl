@@ -5,7 +5,8 @@
 # added hold cells and legalized 580 new and 14 resized cells, but the
 # detailed route that followed took up the whole design's wires (the same
 # 148,801 and 126,231 track assignment wires as the full route) and 27 GB, and
-# was stopped each time beside other runs, before its first iteration ended.
+# was stopped each of four times beside other runs, before its first iteration
+# ended.
 #
 # Runs on the ECO stage's database (threshold swaps done) with the parasitics
 # that the ECO stage extracted. Repair buffers or resizes what the swaps could

@@ -13,17 +13,19 @@ copies of a hardened lane tile (`cdeq_tile`) do the arithmetic.
 
 ![Routed tile](runs/tile_route4.png)
 
-![Slice route 5, placement at global route](runs/slice_route5.png)
+![Slice route 6, placement at global route](runs/slice_route6.png)
 
 The design is not signed off. The RTL is frozen at commit 497caf4. The tile
 is signed off: its full sign-off run gives SIGNOFF PASS (tile route 4,
-recorded at 416cd37, and again in both release runs). The slice is routed to
-GDS on the routed tile's views (slice route 5) and its sign-off run gives
-SIGNOFF OPEN: setup misses by 231.5 ps at SS on the window into the tiles,
-2,137 pins exceed the slew limit, and the routing, DRC and LVS checks fail
-because the ECO stage dropped the router's patches (fixed at 1629a82, not yet
-rerun through sign-off). Hold, port skew and IR drop pass. Each open item is
-in `signoff/pending` with its cause. Release 1.0 is not made (see Release).
+recorded at 416cd37, and again in every release run). The slice is routed to
+GDS on the routed tile's views. Its best database is slice route 6 with the
+ECO stage's threshold swaps (0acafc3, runs/slice_eco_setup.rst): in a
+sign-off run with `--only` (every layout and timing check but the DRC deck)
+setup misses by 42.1 ps at SS on 121 endpoints (configuration and window
+pins of the tiles; TT and FF pass), hold misses by 0.28 ps at FF on one input
+port register, and 809 pins exceed the slew limit; routing, LVS,
+equivalence, clocks, port skew and IR drop pass. Each open item is in
+`signoff/pending` with its cause. See Release for release 1.0.
 
 ## Targets and results
 
@@ -38,22 +40,23 @@ README are those of commit 0cacde8's build unless a row names another.
 | --- | --- | --- | --- |
 | Core clock, setup at SS, tile | 889 ps, slack >= 0 | +12.0 ps (sign-off, extracted) | tile route 4, 416cd37 |
 | Hold at SS and FF, tile | >= 0 | +6.4 ps at FF, the worst corner (sign-off) | tile route 4, 416cd37 |
-| Core clock, setup at SS, slice | 889 ps, slack >= 0 | -231.5 ps (sign-off, recorded; window into the tiles, 1,849 endpoints) | slice route 5, sign-off at 83621ce |
-| Hold, slice | >= 0 | +0.1 ps, met in both modes (sign-off, recorded, after the ECO stage's 153 swaps) | slice route 5, sign-off at 83621ce |
+| Core clock, setup at SS, slice | 889 ps, slack >= 0 | -42.1 ps (sign-off with `--only`; configuration and window pins of the tiles, 121 endpoints); slice route 5: -231.5 ps on 1,849 (recorded) | slice route 6 with setup swaps, 0acafc3 (runs/slice_eco_setup.rst) |
+| Hold, slice | >= 0 | -0.28 ps at FF on one input port register (`in_data_q[542]`), both modes (sign-off with `--only`); slice route 5: +0.1 ps (recorded) | slice route 6 with setup swaps, 0acafc3 |
+| Slew, slice | <= 320 ps | 809 pins over at SS in func (worst 483.5 ps at `wire85059/A`); slice route 5: 2,137 | slice route 6 with setup swaps, 0acafc3 |
 | Flat timing, slice with 16 tiles | slack >= 0 | func setup -386.8 ps into the tiles at SS, +27.6 ps at FF; func hold +18.5 ps at SS, +6.2 ps at FF; shift and `scan_en` modes pass at SS and FF; both levels routed and extracted | second release run (slice route 5, tile route 4), 0cacde8 |
 | Throughput | 16 samples per cycle | 16.000 (slice bench, workload) | slice bench, 8f45b50 |
 | Latency | constant, <= 11 cycles | 11 (slice bench, workload) | slice bench, 8f45b50 |
 | Bit-exact against the model | every word | all workload, limits, random and swap vectors match | both benches, 8f45b50 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | function checks, ddd4516 |
 | Tile cells | about 26,000 | 26,527 synthesized, 27,990 routed | tile route 4, 416cd37 |
-| Slice own cells | 12,000 (limit 24,000) | 19,863 placed, 22,063 after global route | slice route 5, 0cacde8 |
+| Slice own cells | 12,000 (limit 24,000) | 19,099 placed, 20,702 routed | slice route 6, 0fddfc4 |
 | Tile outline | 1:2, 58% starting utilization | 56.268 x 112.590 um core, 58.0% at the start, 62.8% routed; die 6,830.8 um2 against the 6,831 um2 goal | tile route 4, 416cd37 |
 | Channels between tiles | <= 10 um | 9.828 um | slice route 2 (block figures) |
-| SLVT share | <= 28% at each level | tile 25.8%, slice 4.7% (after global route) | tile route 4, slice route 5 |
+| SLVT share | <= 28% at each level | tile 25.8%, slice 6.7% (after the ECO stage's swaps) | tile route 4, slice route 6 with setup swaps |
 | Static IR drop, tile | <= 0.5% per rail (its share of 3%) | 0.278% VDD, 0.298% VSS (fed where the slice's M6 straps cross its stripes) | tile route 4, 416cd37 |
 | Static IR drop, slice | <= 2.5% per rail | passes on both rails (sign-off, with the middle M6 pair) | slice route 5, sign-off at 83621ce and 0cacde8 |
 | Router DRC | 0 | tile 0; slice 0 (seven iterations, 73 min at eight threads) | tile route 4, slice route 5 (f2b6620) |
-| Routing, DRC and LVS checks, slice | clean | fail: the ECO stage's extraction dropped the router's 67,318 patches (minimum area, corner spacing, V1 enclosure, one M2 shape missing from the GDS); fixed at 1629a82, not yet through a full sign-off run | slice route 5, 0cacde8 (runs/slice_eco_patches.rst) |
+| Routing, DRC and LVS checks, slice | clean | routing and LVS pass (sign-off with `--only`) with the ECO stage's fix of 1629a82 (runs/slice_eco_patches.rst); DRC deck: see Release | slice route 6 with setup swaps, 0acafc3 |
 | Setup at SS, slice, global route | slack >= 0 | -127.6 ps with wires estimated at the platform's average (was -155.3 ps) | slice route 6 trial B, 0fddfc4 |
 | DRC and LVS decks, tile | clean | pass | tile route 4, 416cd37 |
 | Global route overflow, slice | 0 | 0 | slice route 5, f2b6620 |
@@ -76,22 +79,20 @@ with the stage path and duplication tables. Design review rows 9, 12, 14, 17,
 
 Open, each with its figure and cause in `signoff/pending` or the run records:
 
-- Slice setup at SS: -231.5 ps on the window into the tiles (1,849
-  endpoints), slew over 320 ps on 2,137 pins (slice route 5, sign-off
-  recorded at 83621ce and repeated in the second release run). The cause is
-  repeater spans sized on an estimate of M4 to M7 for wires that global route
-  lays partly on M2 and M3 (runs/slice_route6.rst). Slice route 6's trials
-  estimate the wires with the platform's average and copy the worst input
-  port data registers: -127.6 ps at global route (was -155.3 ps), TNS
-  -11,750 ps (was -55,044 ps); its copy of `in_data_q[303]` misses its input
-  budget by 41.6 ps there. Routed clean, its ECO stage reads -116.2 ps
-  extracted at SS (slice route 5: -215.2 ps) and hold at FF -10.6 ps on input
-  port registers after 266 swaps; not yet through sign-off.
-- Slice routing, DRC and LVS checks: the ECO stage's extraction dropped all
-  67,318 router patches (runs/slice_eco_patches.rst). Fixed at 1629a82; on
-  the same routed database the routing and LVS checks then passed in a
-  partial sign-off run. The DRC deck was not rerun, and the rows stay on the
-  pending list until a full run passes them.
+- Slice setup at SS: -42.1 ps on 121 endpoints (slice route 6 with the ECO
+  stage's setup swaps, sign-off with `--only`, runs/slice_eco_setup.rst): 43
+  configuration pins, 75 window pins, two `win_valid` pins and one input
+  register copy. The swaps took it from -116.2 ps; what is left is in the
+  wires: the configuration reaches the outer tiles through four repeater
+  spans from the middle of the strip, and each tile's configuration pins
+  spread over its whole west edge. Copies of the active bank at the quarter
+  points closed the configuration at global route but cost the window 277 ps
+  (runs/slice_route7.rst, trials D and D2; not taken).
+- Slice slew: 809 pins over 320 ps at SS, on the same long wires.
+- Slice hold at FF: -0.28 ps on one input port register behind an RVT HB4
+  port buffer, the slowest the swaps have.
+- The DRC deck on the slice: not rerun on slice route 6 outside the release
+  run (see Release).
 - Flat timing of the routed slice with its tiles (second release run, slice
   route 5 with tile route 4): func setup -386.8 ps at SS into the tiles
   (`in_data_q[314]` through `g_lane[0].u_tile/win_data[314]`); func hold at
