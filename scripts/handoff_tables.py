@@ -100,15 +100,20 @@ def main():
     if not (measured and missed and total):
         fail(f"{duplicate_log} does not give the registers measured, missed and copied")
     copies_logged = int(total.group(1))
+    active = re.search(r"^duplicate: (\d+) copies of (\d+) active bank registers", log, re.M)
+    if active:
+        copies_logged += int(active.group(1))
     copies_table = sum(int(row["copies"]) for row in duplication_rows)
     if copies_logged != copies_table:
         fail(f"the stage log gives {copies_logged} copies, its table {copies_table}")
 
-    # The copies in the final netlist: duplicate.tcl names each REGISTER_copyN
+    # The copies in the final netlist: duplicate.tcl names each REGISTER_copyN, and each
+    # inverter or buffer of the register's output chain CELL_copyN, so only flip-flops count
     netlist = (handoff / "cdeq_slice/cdeq_slice.v").read_text()
     copies_final = {}
-    for name in re.findall(r"^\s*\S+\s+\\?(\S+?)_copy\d+\s*\(", netlist, re.M):
-        copies_final[name] = copies_final.get(name, 0) + 1
+    for cell, name in re.findall(r"^\s*(\S+)\s+\\?(\S+?)_copy\d+\s*\(", netlist, re.M):
+        if re.match(r"S?DFF|SDFH|DFFH|DFFL", cell):
+            copies_final[name] = copies_final.get(name, 0) + 1
     if sum(copies_final.values()) != copies_table:
         fail(f"the final netlist holds {sum(copies_final.values())} register copies, the duplication table {copies_table}")
 
