@@ -116,17 +116,20 @@ Open, each with its figure and cause in `signoff/pending` or the run records:
 
 ## Release
 
-No release is tagged. The second release run (runs/release_try2.rst),
-`make signoff` from a fresh clone of 0cacde8 on a new machine (6 h 3 min,
-exit 2), gave SIGNOFF PASS for the tile (and its `signoff run --release`: PASS) and SIGNOFF OPEN
-for the slice: the slice is not signed off. Its routing, DRC and LVS
-failures came from a flow defect found in that run and fixed at 1629a82, so
-no tag was made on 0cacde8 and the slice's `--release` run was not made. The
-first try (f2b6620) stopped in the slice's ECO stage (runs/release_try1.rst).
-Its other failed steps: flat timing (SS func), the Liberty view check, the
-flat timing test's case that expects the built levels to pass, and the hand-off
-tile view test, whose placed views `make signoff` did not build (fixed at
-4b06614).
+No release is tagged, and the design is not signed off. The third release
+run (runs/release_try3.rst), `make signoff` from a fresh clone of 9d2ec1b,
+gave SIGNOFF PASS for the tile and SIGNOFF FAIL for the slice: setup at SS
+-131.8 ps on 757 endpoints and slew on 851 pins (both on the pending list),
+hold at FF -0.28 ps on one input port register (not on 9d2ec1b's pending
+list) and the record check (its figures against slice route 5's recorded
+run); routing, DRC, LVS and equivalence passed, which confirms the ECO
+stage's fix of 1629a82. Its hand-off tables stopped on a defect of their
+script (fixed at d306536). The ECO stage's setup swaps (0acafc3), which take
+the slice's setup from -131.8 to -42.1 ps, came after 9d2ec1b, so the best
+database is not the one that run built; v1.0 is to be tagged on a fresh-clone
+release run of a commit that holds them. The first try (f2b6620) stopped in
+the slice's ECO stage (runs/release_try1.rst); the second (0cacde8,
+runs/release_try2.rst) lost the router's patches in the ECO stage.
 
 ## Using it
 
