@@ -43,3 +43,11 @@ What it gave
   build it wrote the tables, now in doc/generated). The Liberty check
   failed: 42 of 100 figures off by more than the larger of 10 ps and 3%, as
   in the second release run.
+- The project's checks: the supply source check matched the grid; floorplan
+  check and its bad-input cases passed; scan shift passed at both levels
+  (tile 2 chains, 2,425 scan flops; slice 37 chains, 2,625); four-state
+  passed on the RTL (compile 1,511 s) and on the slice netlist. Flat timing
+  failed in 1 of 6 runs: func setup at SS -255.0 ps into the tiles
+  (``in_data_q[253]`` through ``g_lane[15].u_tile/win_data[13]``; second
+  release run -386.8 ps), func hold at SS +18.5 ps; func at FF (+55.9 ps
+  setup, +6.2 ps hold), shift and ``scan_en`` at SS and FF passed.

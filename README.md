@@ -43,7 +43,7 @@ README are those of commit 0cacde8's build unless a row names another.
 | Core clock, setup at SS, slice | 889 ps, slack >= 0 | -42.1 ps (sign-off with `--only`; configuration and window pins of the tiles, 121 endpoints); slice route 5: -231.5 ps on 1,849 (recorded) | slice route 6 with setup swaps, 0acafc3 (runs/slice_eco_setup.rst) |
 | Hold, slice | >= 0 | -0.28 ps at FF on one input port register (`in_data_q[542]`), both modes (sign-off with `--only`); slice route 5: +0.1 ps (recorded) | slice route 6 with setup swaps, 0acafc3 |
 | Slew, slice | <= 320 ps | 809 pins over at SS in func (worst 483.5 ps at `wire85059/A`); slice route 5: 2,137 | slice route 6 with setup swaps, 0acafc3 |
-| Flat timing, slice with 16 tiles | slack >= 0 | func setup -386.8 ps into the tiles at SS, +27.6 ps at FF; func hold +18.5 ps at SS, +6.2 ps at FF; shift and `scan_en` modes pass at SS and FF; both levels routed and extracted | second release run (slice route 5, tile route 4), 0cacde8 |
+| Flat timing, slice with 16 tiles | slack >= 0 | func setup -255.0 ps into the tiles at SS, +55.9 ps at FF; func hold +18.5 ps at SS, +6.2 ps at FF; shift and `scan_en` modes pass at SS and FF; both levels routed and extracted | third release run (slice route 6 before the setup swaps, tile route 4), 9d2ec1b |
 | Throughput | 16 samples per cycle | 16.000 (slice bench, workload) | slice bench, 8f45b50 |
 | Latency | constant, <= 11 cycles | 11 (slice bench, workload) | slice bench, 8f45b50 |
 | Bit-exact against the model | every word | all workload, limits, random and swap vectors match | both benches, 8f45b50 |
@@ -93,11 +93,11 @@ Open, each with its figure and cause in `signoff/pending` or the run records:
   port buffer, the slowest the swaps have.
 - The DRC deck on the slice: not rerun on slice route 6 outside the release
   run (see Release).
-- Flat timing of the routed slice with its tiles (second release run, slice
-  route 5 with tile route 4): func setup -386.8 ps at SS into the tiles
-  (`in_data_q[314]` through `g_lane[0].u_tile/win_data[314]`); func hold at
-  SS +18.5 ps; the other five runs (func at FF, shift and `scan_en` at SS
-  and FF) pass, worst hold +6.2 ps at FF.
+- Flat timing of the routed slice with its tiles (third release run, slice
+  route 6 before the setup swaps, with tile route 4): func setup -255.0 ps at
+  SS into the tiles (`in_data_q[253]` through
+  `g_lane[15].u_tile/win_data[13]`); the other five runs pass, worst hold
+  +6.2 ps at FF. Not yet run on the database with the setup swaps.
 - The tile's window delay cells: three clock tree changes moved the hold
   misses but did not reduce the count (runs/tile_window_hold.rst).
 - The Liberty views differ from flat timing by more than the 10 ps or 3%
