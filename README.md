@@ -29,12 +29,13 @@ equivalence, clocks, port skew and IR drop pass. Each open item is in
 
 ## Targets and results
 
-Figures are from the run records in `runs/`, at the commit named. The
-sign-off figures come from the runs recorded in `runs/signoff.csv` (the
-tile's at 416cd37, SIGNOFF PASS; the slice's at 83621ce) and from the second
-release run at 0cacde8 (runs/release_try2.rst), which rebuilt both levels
-from a fresh clone and repeated those figures exactly. The figures of this
-README are those of commit 0cacde8's build unless a row names another.
+Figures are from the run records in `runs/`, at the commit named in each
+row. The tile's sign-off figures come from its run recorded in
+`runs/signoff.csv` at 416cd37 (SIGNOFF PASS), repeated exactly by the three
+release runs. The slice's come from the sign-off run with `--only` on slice
+route 6 with the ECO stage's setup swaps (0acafc3, runs/slice_eco_setup.rst)
+and from the third release run at 9d2ec1b (runs/release_try3.rst); the
+slice's recorded run in `runs/signoff.csv` is still slice route 5's (83621ce).
 
 | Target | Required | Measured | Run, commit |
 | --- | --- | --- | --- |
