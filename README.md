@@ -75,7 +75,8 @@ shift, four-state, flat timing with its `scan_en` mode, the clock report,
 block figures, the supply source check and the hand-off checks) are each
 seen to fail on a bad input. `make handoff` writes GDS, LEF, Liberty at SS
 and FF, netlist, SPEF at SS and FF and the SDC of each mode for both levels,
-with the stage path and duplication tables. Design review rows 9, 12, 14, 17,
+with the stage path and duplication tables. On the slice, the routing, DRC
+and LVS checks pass (third release run). Design review rows 9, 12, 14, 17,
 18 (as a deviation), 19 and 20 are closed.
 
 Open, each with its figure and cause in `signoff/pending` or the run records:
