@@ -51,3 +51,10 @@ What it gave
   (``in_data_q[253]`` through ``g_lane[15].u_tile/win_data[13]``; second
   release run -386.8 ps), func hold at SS +18.5 ps; func at FF (+55.9 ps
   setup, +6.2 ps hold), shift and ``scan_en`` at SS and FF passed.
+- Clock report passed at SS and FF; block figures passed at both levels
+  (tile SLVT 25.76%, 1:2 outline, 57.96% starting utilization; slice SLVT
+  5.13% before the setup swaps, channels 9.828 um). The bad-input tests of
+  scan shift (8 of 8) and four-state (5 of 5) passed; the flat timing test
+  and the hand-off tests were still running when this record was written,
+  past six hours into the session, so the run's exit and total time are not
+  recorded here.
