@@ -55,6 +55,10 @@ What it gave
   (tile SLVT 25.76%, 1:2 outline, 57.96% starting utilization; slice SLVT
   5.13% before the setup swaps, channels 9.828 um). The bad-input tests of
   scan shift (8 of 8) and four-state (5 of 5) passed; the flat timing test
-  and the hand-off tests were still running when this record was written,
-  past six hours into the session, so the run's exit and total time are not
-  recorded here.
+  and the hand-off tests were still running when this record was first
+  written.
+- The run did not end: the machine stopped at the session's end while the
+  flat timing test ran its ``signed_off_levels`` case (last log line at
+  5 h 31 min after the start, 05:46), so ``make signoff`` has no exit code,
+  the flat timing test no verdict and the hand-off tests (``handoff-test``)
+  did not run in it. Its total time is more than 5 h 31 min.

@@ -10,7 +10,9 @@ TILE_FLOW := $(TILE_ROOT)/flow/tile
 # DFFHQx4 has no scan twin and would otherwise take every flop.
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) \
+# The flow's Makefile builds 1_2_yosys.v and 1_2_yosys.sdc by one rule with two targets, which
+# a parallel make runs twice at once in the same folder, so it runs serially, outside the jobserver
+TILE_ORFS = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) \
 	WORK_HOME=$(TILE_BUILD)/orfs NUM_CORES=$(TILE_THREADS) DONT_USE_CELLS='$(TILE_DONT_USE)'
 TILE_ORFS_OBJECTS = $(TILE_BUILD)/orfs/objects/asap7/cdeq_tile/base
 TILE_ORFS_RESULTS = $(TILE_BUILD)/orfs/results/asap7/cdeq_tile/base
