@@ -111,3 +111,20 @@ Next: find why the incremental detailed route takes every net (the wires
 that ``global_route -end_incremental`` keeps, or the router's own choice of
 nets), or run it alone on the machine, as a stage between the ECO stage and
 the names stage.
+
+Recorded figures
+----------------
+
+Two sign-off runs with ``--record`` and ``--only`` on this layout (slice
+route 6 with the setup swaps, the tile's sign-off report of the third
+release run beside it) renewed the slice's rows of ``runs/signoff.csv``:
+``--only lock,design,bench,size,routing,power,slack,constrained,exceptions,parasitics,corners``
+(setup -42.1 ps, hold -0.28 ps, 34,982 timed endpoints, wire length
+2,137,261 um), then ``--only lock,design,bench,power`` once the tile's
+report was in place: 373.9 mW, each tile counted at the 18.5 mW of its own
+run (without that report the first run read 77.9 mW, the slice's own cells
+alone). The rows before were slice route 5's.
+
+A fifth run of ``eco_route.tcl`` reached the detailed route's first
+iteration two minutes in, alone but for the CI dry run and the first of
+those sign-off runs, and was stopped by the memory watch at 4 GB free.
