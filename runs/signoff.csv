@@ -1,7 +1,7 @@
 name,figure,value
 cdeq_slice,bench_latency_cycles,11
 cdeq_slice,bench_samples_per_cycle,16
-cdeq_slice,cell_area_um2,4943.48
+cdeq_slice,cell_area_um2,4664.21
 cdeq_slice,core_area_um2,236421
 cdeq_slice,die_area_um2,239213
 cdeq_slice,excepted_endpoints,782

@@ -115,7 +115,7 @@ the names stage.
 Recorded figures
 ----------------
 
-Two sign-off runs with ``--record`` and ``--only`` on this layout (slice
+Three sign-off runs with ``--record`` and ``--only`` on this layout (slice
 route 6 with the setup swaps, the tile's sign-off report of the third
 release run beside it) renewed the slice's rows of ``runs/signoff.csv``:
 ``--only lock,design,bench,size,routing,power,slack,constrained,exceptions,parasitics,corners``
@@ -123,7 +123,8 @@ release run beside it) renewed the slice's rows of ``runs/signoff.csv``:
 2,137,261 um), then ``--only lock,design,bench,power`` once the tile's
 report was in place: 373.9 mW, each tile counted at the 18.5 mW of its own
 run (without that report the first run read 77.9 mW, the slice's own cells
-alone). The rows before were slice route 5's.
+alone), and ``--only lock,placement`` for the cell area (4,664.2 um2). The
+rows before were slice route 5's.
 
 A fifth run of ``eco_route.tcl`` reached the detailed route's first
 iteration two minutes in, alone but for the CI dry run and the first of
