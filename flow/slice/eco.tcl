@@ -78,6 +78,100 @@ puts $channel "eco: $hold_swaps threshold swaps for hold"
 close $channel
 puts "eco: $hold_swaps threshold swaps for hold"
 
+# Repair the hold that the data path swaps left by the capture clock
+# Where no cell of a data path has a slower flavour left, as on the input port paths whose
+# HB4 buffers are already RVT (in_data[542] missed by 0.28 ps at FF in sign-off on slice
+# route 6), the leaf clock buffer of the capturing register is swapped towards a faster
+# flavour, so that the register is clocked earlier. The swap moves every register on that
+# leaf: it is kept only where the endpoint gains, setup into the leaf's registers stays at
+# the margin or above (or no worse than before), and hold of the paths that they launch
+# stays at the target or above (or no worse than before).
+proc eco_leaf_slack {registers side kind} {
+  set worst 1e30
+  foreach inst $registers {
+    foreach pin [get_pins -of_objects $inst] {
+      set direction [get_property $pin direction]
+      if {($side eq "launch" && $direction ne "output")
+          || ($side eq "capture" && ($direction ne "input" || [get_property $pin is_clock]))} {
+        continue
+      }
+      set value [get_property $pin $kind]
+      if {$value ne "" && $value < $worst} {
+        set worst $value
+      }
+    }
+  }
+  return $worst
+}
+proc eco_hold_clock {target margin} {
+  set swaps 0
+  set tried {}
+  # The endpoints are named first: a swap leaves the path ends of the search stale
+  set endpoints {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $target -group_path_count 1000 \
+      -endpoint_path_count 1] {
+    lappend endpoints [get_full_name [get_property $path_end endpoint]]
+  }
+  foreach endpoint $endpoints {
+    set end_pin [get_pins -quiet $endpoint]
+    if {[llength $end_pin] != 1} {
+      continue
+    }
+    set register [$end_pin instance]
+    # Registers of the slice's own only: a tile's clock pin, or a port, is no leaf's
+    if {![string match *DF* [get_property $register ref_name]]} {
+      continue
+    }
+    set clock_pins [get_pins -quiet -of_objects $register -filter "is_clock == 1"]
+    if {[llength $clock_pins] != 1} {
+      continue
+    }
+    set leaf_net [get_nets -of_objects $clock_pins]
+    set driver [get_pins -quiet -of_objects $leaf_net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set leaf [$driver instance]
+    set name [get_full_name $leaf]
+    set before [get_property $leaf ref_name]
+    set after [eco_flavour $before faster]
+    if {$name in $tried || ![string match BUF* $before] || $after eq ""} {
+      continue
+    }
+    lappend tried $name
+    set registers {}
+    foreach pin [get_pins -of_objects $leaf_net -filter "direction == input"] {
+      lappend registers [$pin instance]
+    }
+    # A leaf that clocks a register that the port budgets count from stays: moving that
+    # register's clock would move every input and output budget in this session
+    if {[llength [lmap inst $registers {expr {[get_full_name $inst] in $::eco_reference_cells ? $inst : [continue]}}]] > 0} {
+      continue
+    }
+    set slack [get_property $end_pin slack_min]
+    set setup_before [eco_leaf_slack $registers capture slack_max]
+    set hold_before [eco_leaf_slack $registers launch slack_min]
+    replace_cell $leaf [lindex [get_lib_cells */$after] 0]
+    set gained [get_property $end_pin slack_min]
+    set setup_after [eco_leaf_slack $registers capture slack_max]
+    set hold_after [eco_leaf_slack $registers launch slack_min]
+    if {$gained > $slack && $setup_after >= min($setup_before, $margin)
+        && $hold_after >= min($hold_before, $target)} {
+      puts "eco: clock leaf $name $before -> $after, [llength $registers] registers,\
+        $endpoint [format %.1f $slack] -> [format %.1f $gained] ps"
+      incr swaps
+    } else {
+      replace_cell $leaf [lindex [get_lib_cells */$before] 0]
+    }
+  }
+  return $swaps
+}
+set clock_swaps [eco_hold_clock 6 10]
+set channel [open $report a]
+puts $channel "eco: $clock_swaps clock leaf swaps for hold"
+close $channel
+puts "eco: $clock_swaps clock leaf swaps for hold"
+
 # Insert delay cells where the swaps were not enough, and route them
 # Only the new cells move in legalization, so that every other wire stays,
 # and the router rebuilds the nets whose pins changed.
