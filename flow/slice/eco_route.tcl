@@ -1,4 +1,4 @@
-# Slice slew, setup and hold repair with new cells on the routed layout
+# Slice slew and setup repair with new cells on the routed layout
 #
 # Not a stage of the flow yet. Run by hand on slice route 6's ECO database
 # (runs/slice_eco_setup.rst), it buffered 911 slew misses with 486 cells,
@@ -10,8 +10,8 @@
 #
 # Runs on the ECO stage's database (threshold swaps done) with the parasitics
 # that the ECO stage extracted. Repair buffers or resizes what the swaps could
-# not mend: pins over the 320 ps slew limit on the strip's long wires, the
-# setup misses on them, and hold on the input port registers. Only new and
+# not mend: pins over the 320 ps slew limit on the strip's long wires and the
+# setup misses on them. Only new and
 # resized cells move in legalization; the nets on their pins lose their wires
 # and the router routes them again, incrementally.
 #
@@ -74,11 +74,9 @@ repair_design -slew_margin 5
 # No buffer is removed: a removed buffer joins two routed nets, whose wires
 # would then be left half done.
 repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -max_buffer_percent 2
-set_dont_use *_ASAP7_75t_SL
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
-  HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
-repair_timing -hold -hold_margin 4 -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-set_dont_use $::env(DONT_USE_CELLS)
+# No hold repair: the ECO stage's swaps close hold in sign-off (+0.69 ps at FF on slice
+# route 6, runs/slice_eco_hold_clock.rst), while this session reads the input port paths
+# about 10 ps worse and would add delay cells that sign-off does not ask for.
 
 # Legalize only the new and resized cells
 set moved {}

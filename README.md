@@ -22,10 +22,13 @@ GDS on the routed tile's views. Its best database is slice route 6 with the
 ECO stage's threshold swaps (0acafc3, runs/slice_eco_setup.rst): in a
 sign-off run with `--only` (every layout and timing check but the DRC deck)
 setup misses by 42.1 ps at SS on 121 endpoints (configuration and window
-pins of the tiles; TT and FF pass), hold misses by 0.28 ps at FF on one input
-port register, and 809 pins exceed the slew limit; routing, LVS,
-equivalence, clocks, port skew and IR drop pass. Each open item is in
-`signoff/pending` with its cause. See Release for release 1.0.
+pins of the tiles; TT and FF pass) and 809 pins exceed the slew limit;
+routing, LVS, equivalence, clocks, port skew and IR drop pass. Hold, which
+missed by 0.28 ps at FF on one input port register, passes since the ECO
+stage also swaps capture clock leaf buffers (431cd22,
+runs/slice_eco_hold_clock.rst: +0.69 ps at FF, sign-off with `--only`).
+Each open item is in `signoff/pending` with its cause. See Release for
+release 1.0.
 
 ## Targets and results
 
@@ -34,15 +37,16 @@ row. The tile's sign-off figures come from its run recorded in
 `runs/signoff.csv` at 416cd37 (SIGNOFF PASS), repeated exactly by the three
 release runs. The slice's come from the sign-off run with `--only` on slice
 route 6 with the ECO stage's setup swaps (0acafc3, runs/slice_eco_setup.rst)
-and from the third release run at 9d2ec1b (runs/release_try3.rst); the
-slice's recorded run in `runs/signoff.csv` is still slice route 5's (83621ce).
+and from the third release run at 9d2ec1b (runs/release_try3.rst). The
+slice's rows of `runs/signoff.csv` were renewed at 786395c from sign-off
+runs with `--only` and `--record` on that same database.
 
 | Target | Required | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Core clock, setup at SS, tile | 889 ps, slack >= 0 | +12.0 ps (sign-off, extracted) | tile route 4, 416cd37 |
 | Hold at SS and FF, tile | >= 0 | +6.4 ps at FF, the worst corner (sign-off) | tile route 4, 416cd37 |
 | Core clock, setup at SS, slice | 889 ps, slack >= 0 | -42.1 ps (sign-off with `--only`; configuration and window pins of the tiles, 121 endpoints); slice route 5: -231.5 ps on 1,849 (recorded) | slice route 6 with setup swaps, 0acafc3 (runs/slice_eco_setup.rst) |
-| Hold, slice | >= 0 | -0.28 ps at FF on one input port register (`in_data_q[542]`), both modes (sign-off with `--only`); slice route 5: +0.1 ps (recorded) | slice route 6 with setup swaps, 0acafc3 |
+| Hold, slice | >= 0 | +0.69 ps at FF (`in_data_q[542]`), both modes (sign-off with `--only`, after 36 clock leaf swaps); -0.28 ps before them | slice route 6 with the ECO stage of 431cd22 (runs/slice_eco_hold_clock.rst) |
 | Slew, slice | <= 320 ps | 809 pins over at SS in func (worst 483.5 ps at `wire85059/A`); slice route 5: 2,137 | slice route 6 with setup swaps, 0acafc3 |
 | Flat timing, slice with 16 tiles | slack >= 0 | func setup -255.0 ps into the tiles at SS, +55.9 ps at FF; func hold +18.5 ps at SS, +6.2 ps at FF; shift and `scan_en` modes pass at SS and FF; both levels routed and extracted | third release run (slice route 6 before the setup swaps, tile route 4), 9d2ec1b |
 | Throughput | 16 samples per cycle | 16.000 (slice bench, workload) | slice bench, 8f45b50 |
@@ -91,8 +95,6 @@ Open, each with its figure and cause in `signoff/pending` or the run records:
   points closed the configuration at global route but cost the window 277 ps
   (runs/slice_route7.rst, trials D and D2; not taken).
 - Slice slew: 809 pins over 320 ps at SS, on the same long wires.
-- Slice hold at FF: -0.28 ps on one input port register behind an RVT HB4
-  port buffer, the slowest the swaps have.
 - The DRC deck on the slice: not rerun on slice route 6 outside the release
   run (see Release).
 - Flat timing of the routed slice with its tiles (third release run, slice
