@@ -109,7 +109,11 @@ set north [lmap entry [lsort -real -index 0 $north] {lindex $entry 1}]
 spread_pins $north north {M5 M3} [$core xMin] [$core xMax]
 
 # Place the west edge from south to north, with chain 0 in the southern half and chain 1 in
-# the northern, each starting and ending on this edge, and the configuration buses between them
+# the northern, each starting and ending on this edge, and the configuration buses between them.
+# With TILE_CONFIG_PINS = south (a trial, runs/tile_config_pins.rst), the configuration buses
+# are packed at the south end instead, next to the slice's strip that drives them, after
+# scan_in[0], with scan_out[0], scan_en and scan_in[1] at the middle and scan_out[1] at the
+# north end.
 set configuration {}
 foreach prefix {act_index act_sum_shift act_coef act_out_shift} {
     set bus {}
@@ -120,14 +124,34 @@ foreach prefix {act_index act_sum_shift act_coef act_out_shift} {
     }
     lappend configuration {*}[lmap entry [lsort -integer -index 0 $bus] {lindex $entry 1}]
 }
-set half [expr {[llength $configuration] / 2}]
-set west [concat {scan_in[0]} [lrange $configuration 0 [expr {$half - 1}]] \
-    {scan_out[0] scan_en scan_in[1]} [lrange $configuration $half end] {scan_out[1]}]
-set expected [lsort [edge_ports $::env(PINS_WEST)]]
-if {[lsort $west] ne $expected} {
-    error "pins: west order misses ports: [lsort $west] against $expected"
+if {[info exists ::env(TILE_CONFIG_PINS)] && $::env(TILE_CONFIG_PINS) eq "south"} {
+    set west [concat {scan_in[0]} $configuration {scan_out[0] scan_en scan_in[1] scan_out[1]}]
+    set expected [lsort [edge_ports $::env(PINS_WEST)]]
+    if {[lsort $west] ne $expected} {
+        error "pins: west order misses ports: [lsort $west] against $expected"
+    }
+    # Five M4 tracks between configuration pins
+    set units [$block getDbUnitsPerMicron]
+    set pitch [expr {5 * round(0.048 * $units)}]
+    set low [$core yMin]
+    set packed [expr {$low + ([llength $configuration] + 1) * $pitch}]
+    set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+    if {$packed > $middle - 2 * $pitch} {
+        error "pins: the configuration pins do not fit below the middle of the west edge"
+    }
+    spread_pins [lrange $west 0 [llength $configuration]] west {M4} $low $packed
+    spread_pins {scan_out[0] scan_en scan_in[1]} west {M4} [expr {$middle - 2 * $pitch}] [expr {$middle + 2 * $pitch}]
+    spread_pins {scan_out[1]} west {M4} [expr {[$core yMax] - 2 * $pitch}] [$core yMax]
+} else {
+    set half [expr {[llength $configuration] / 2}]
+    set west [concat {scan_in[0]} [lrange $configuration 0 [expr {$half - 1}]] \
+        {scan_out[0] scan_en scan_in[1]} [lrange $configuration $half end] {scan_out[1]}]
+    set expected [lsort [edge_ports $::env(PINS_WEST)]]
+    if {[lsort $west] ne $expected} {
+        error "pins: west order misses ports: [lsort $west] against $expected"
+    }
+    spread_pins $west west {M4} [$core yMin] [$core yMax]
 }
-spread_pins $west west {M4} [$core yMin] [$core yMax]
 
 # Stop on any port left without a place
 foreach bterm [$block getBTerms] {

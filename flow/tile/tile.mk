@@ -77,8 +77,10 @@ $(TILE_BUILD)/2_2_floorplan.inputs: $(TILE_BUILD)/2_1_scan.odb $(TILE_FLOW)/floo
 $(TILE_BUILD)/2_2_floorplan.odb: $(TILE_BUILD)/2_2_floorplan.inputs
 	$(call tile_stage,$(TILE_FLOW)/floorplan.tcl)
 
+# TILE_CONFIG_PINS = south packs the configuration pins at the south end of the west edge
+# (a trial, runs/tile_config_pins.rst); unset, they spread over the whole edge
 $(TILE_BUILD)/2_3_pins.inputs: $(TILE_BUILD)/2_2_floorplan.odb $(TILE_FLOW)/pins.tcl $(TILE_COMMON) tile-force
-	$(tile_hash)
+	$(call tile_hash,$(TILE_CONFIG_PINS))
 
 $(TILE_BUILD)/2_3_pins.odb: $(TILE_BUILD)/2_3_pins.inputs
 	$(call tile_stage,$(TILE_FLOW)/pins.tcl)
