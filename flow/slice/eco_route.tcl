@@ -120,6 +120,13 @@ foreach net [dict keys $touched] {
   }
 }
 global_route -end_incremental -allow_congestion
+# ECO_ROUTE_DRY = 1 stops here, before the detailed route, to try the repair and the
+# legalization in a few minutes and a few GB
+if {[info exists ::env(ECO_ROUTE_DRY)] && $::env(ECO_ROUTE_DRY) == 1} {
+  slice_summary "eco_route: after repair, dry run, before the detailed route" $report
+  puts "eco_route: dry run, [llength $moved] cells new or resized ($new new), [dict size $touched] nets to route again"
+  exit 0
+}
 detailed_route -output_drc $::env(REPORTS)/eco_route_drc.rpt -verbose 1
 set violations [drt::detailed_route_num_drvs]
 filler_placement $::env(FILL_CELLS)
