@@ -57,3 +57,34 @@ margin is thin (0.7 ps); flat timing reads hold inside the slice 4 to 6 ps
 worse than sign-off alone, so the flat timing run of the next release run
 is the one to watch. The DRC deck and LVS were not run on this database;
 the swaps change only cell flavours.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.sh`` on this sign-off run's netlist and parasitics
+with tile route 4's (one job at a time): five of six runs pass, hold at FF
++6.2 ps (unchanged) and at SS +18.5 ps; func setup at SS fails by
+-172.5 ps (third release run, before the setup swaps: -255.0 ps). The worst
+path is a configuration path::
+
+    u_config.active_coef[91]/CLK (SLVT)                 685.7   launch clock
+    u_config.active_coef[91]/QN, _4915_ (INVx11)        800.9
+    config_repeater78961 .. 78958 (BUFx12f, SLVT)      1269.4   four spans
+    g_lane[14].u_tile/hold1941/Y (HB4xp67, RVT)        1601.5   last wire and the tile's hold cell: 332.1 ps
+    g_lane[14].u_tile/input91/Y (BUFx2)                1638.9
+    g_lane[14].u_tile/act_coef_q[91]/D                 1639.9
+    capture clock at act_coef_q[91]/CLK                1509.1   (620.1 ps after its edge)
+    slack                                              -172.5
+
+Three causes add up where the slice's sign-off, on the tile's Liberty view,
+reads -42.1 ps: the tile's HB4 hold cell behind the pin, whose delay the
+view gives at a sharp slew (at SS it rises from 132 to 223 ps between 40
+and 320 ps of input slew), the 358 ps slew that the last span gives the
+pin, and the active bank's clock, 65.6 ps later than the tile's capturing
+register (three levels of the split first level of its local tree).
+
+A routed repair that held every net into a tile pin to 200 ps of slew
+(``flow/slice/eco_route.tcl``, tried in its dry mode) needed 3,481 more
+buffers (7,415 at 200 ps on every net), which would take the slice's own
+cells past its 24,000 limit for perhaps 30 to 45 ps at the HB4 cells; it
+was not kept.
