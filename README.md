@@ -48,7 +48,7 @@ runs with `--only` and `--record` on that same database.
 | Core clock, setup at SS, slice | 889 ps, slack >= 0 | -42.1 ps (sign-off with `--only`; configuration and window pins of the tiles, 121 endpoints); slice route 5: -231.5 ps on 1,849 (recorded) | slice route 6 with setup swaps, 0acafc3 (runs/slice_eco_setup.rst) |
 | Hold, slice | >= 0 | +0.69 ps at FF (`in_data_q[542]`), both modes (sign-off with `--only`, after 36 clock leaf swaps); -0.28 ps before them | slice route 6 with the ECO stage of 431cd22 (runs/slice_eco_hold_clock.rst) |
 | Slew, slice | <= 320 ps | 809 pins over at SS in func (worst 483.5 ps at `wire85059/A`); slice route 5: 2,137 | slice route 6 with setup swaps, 0acafc3 |
-| Flat timing, slice with 16 tiles | slack >= 0 | func setup -255.0 ps into the tiles at SS, +55.9 ps at FF; func hold +18.5 ps at SS, +6.2 ps at FF; shift and `scan_en` modes pass at SS and FF; both levels routed and extracted | third release run (slice route 6 before the setup swaps, tile route 4), 9d2ec1b |
+| Flat timing, slice with 16 tiles | slack >= 0 | func setup -172.5 ps into the tiles at SS (configuration into `g_lane[14].u_tile/act_coef_q[91]`), +83.5 ps at FF; func hold +18.5 ps at SS, +6.2 ps at FF; shift and `scan_en` modes pass at SS and FF; both levels routed and extracted (third release run before the swaps: -255.0 ps) | slice route 6 with the ECO stage of 431cd22, tile route 4 (runs/slice_eco_hold_clock.rst) |
 | Throughput | 16 samples per cycle | 16.000 (slice bench, workload) | slice bench, 8f45b50 |
 | Latency | constant, <= 11 cycles | 11 (slice bench, workload) | slice bench, 8f45b50 |
 | Bit-exact against the model | every word | all workload, limits, random and swap vectors match | both benches, 8f45b50 |
@@ -97,11 +97,17 @@ Open, each with its figure and cause in `signoff/pending` or the run records:
 - Slice slew: 809 pins over 320 ps at SS, on the same long wires.
 - The DRC deck on the slice: not rerun on slice route 6 outside the release
   run (see Release).
-- Flat timing of the routed slice with its tiles (third release run, slice
-  route 6 before the setup swaps, with tile route 4): func setup -255.0 ps at
-  SS into the tiles (`in_data_q[253]` through
-  `g_lane[15].u_tile/win_data[13]`); the other five runs pass, worst hold
-  +6.2 ps at FF. Not yet run on the database with the setup swaps.
+- Flat timing of the routed slice with its tiles (slice route 6 with the
+  ECO stage's swaps, tile route 4, runs/slice_eco_hold_clock.rst): func
+  setup -172.5 ps at SS into the tiles, a configuration path that the
+  slice's sign-off reads at -42.1 ps through the tile's Liberty view. The
+  difference is the tile's HB4 hold cell behind the pin, whose delay grows
+  with the 358 ps slew of the slice's last span, and the active bank's
+  clock, 65.6 ps after the capturing register's. The other five runs pass,
+  worst hold +6.2 ps at FF.
+- Trial E (runs/tile_config_pins.rst): the tile's configuration pins packed
+  at the south end of its west edge, next to the strip, gained 18 ps on the
+  configuration at the slice's global route; not yet routed.
 - The tile's window delay cells: three clock tree changes moved the hold
   misses but did not reduce the count (runs/tile_window_hold.rst).
 - The Liberty views differ from flat timing by more than the 10 ps or 3%
