@@ -300,3 +300,33 @@ fill. The record of each run is linked in the first column.
      - not routed
      - 22,354 (own, D)
      - not recorded
+   * - `Release, fourth try <release_try4.rst>`_
+     - tile and slice
+     - make signoff from a fresh clone of 786395c; tile SIGNOFF PASS (and --release), slice SIGNOFF OPEN
+     - slice -42.1 (SS, sign-off)
+     - not recorded
+     - slice -0.28 (FF, sign-off)
+     - 0 (slice)
+     - 0 (router, both levels)
+     - 20,702 (slice own)
+     - 4,664.2 (slice)
+   * - `Slice ECO, clock leaf swaps <slice_eco_hold_clock.rst>`_
+     - slice
+     - ECO stage rerun on slice route 6 with leaf swaps; sign-off with --only, flat timing
+     - -42.1 (SS, sign-off); flat -172.5
+     - not recorded
+     - +0.69 (FF, sign-off)
+     - 0 (slice route 6)
+     - not rerun
+     - 20,702 (slice own)
+     - not recorded
+   * - `Trial E, tile configuration pins <tile_config_pins.rst>`_
+     - tile and slice
+     - tile to GDS, slice to global route
+     - tile +2.3 (flow); slice -153.7 (global route parasitics)
+     - slice -10,784
+     - tile +6.5 (FF, flow)
+     - 0 (slice global route)
+     - tile 0 (router)
+     - 20,744 (slice own)
+     - not recorded

@@ -119,27 +119,23 @@ Open, each with its figure and cause in `signoff/pending` or the run records:
   3.8e-3 on every link from 5 to 60 km, by 3 to 5 times from 40 km up, with no
   link noise; the ideal filter of the paper's tap equation misses up to 35 km
   as well (doc/reach_table.inc).
-- Release 1.0 is not made (see Release).
+- Release 1.0 is not made (see Release); the slice's `--release` run was
+  not made.
 - The four-state run of the slice RTL compiles in Icarus in 30 to 40 minutes,
   because of the bit-level generate loops of the adders. It runs in
   `make signoff` only.
 
 ## Release
 
-No release is tagged, and the design is not signed off. The third release
-run (runs/release_try3.rst), `make signoff` from a fresh clone of 9d2ec1b,
-gave SIGNOFF PASS for the tile and SIGNOFF FAIL for the slice: setup at SS
--131.8 ps on 757 endpoints and slew on 851 pins (both on the pending list),
-hold at FF -0.28 ps on one input port register (not on 9d2ec1b's pending
-list) and the record check (its figures against slice route 5's recorded
-run); routing, DRC, LVS and equivalence passed, which confirms the ECO
-stage's fix of 1629a82. Its hand-off tables stopped on a defect of their
-script (fixed at d306536). The ECO stage's setup swaps (0acafc3), which take
-the slice's setup from -131.8 to -42.1 ps, came after 9d2ec1b, so the best
-database is not the one that run built; v1.0 is to be tagged on a fresh-clone
-release run of a commit that holds them. The first try (f2b6620) stopped in
-the slice's ECO stage (runs/release_try1.rst); the second (0cacde8,
-runs/release_try2.rst) lost the router's patches in the ECO stage.
+No release is tagged, and the design is not signed off. The fourth release
+run (runs/release_try4.rst), `make signoff` from a fresh clone of 786395c,
+gave SIGNOFF PASS for the tile (and SIGNOFF PASS with `--release`) and
+SIGNOFF OPEN for the slice: every failure is on that commit's pending list
+(setup -42.1 ps at SS, hold -0.28 ps at FF, slew on 809 pins); routing, DRC,
+LVS, equivalence and the record check passed. The ECO stage's clock leaf
+swaps (431cd22), which close the slice's hold, came after 786395c, so v1.0
+is to be tagged on a fresh-clone release run of a later commit. Earlier
+tries: runs/release_try1.rst to runs/release_try3.rst.
 
 ## Using it
 
