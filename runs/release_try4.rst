@@ -39,9 +39,11 @@ The project's checks
 - Clock report and block figures passed; bad-input tests: scan shift 8 of
   8, four-state 5 of 5, flat timing 13 of 14 (``signed_off_levels`` fails
   while the slice misses setup, a listed miss).
-- The hand-off tests (``handoff-test``) were still running when this
-  record was written, at 5 h 16 min after the start; the run's exit code and
-  total time are not recorded here.
+- Hand-off tests: LEF 12 of 12, tile view 4 of 4, Liberty 4 of 4 passed.
+- ``make signoff`` ended with exit code 2 after 19,415 s (5 h 24 min);
+  the steps that failed were ``handoff-check`` (the Liberty check),
+  ``flat-timing`` and ``checks-test`` (the flat timing test's
+  ``signed_off_levels`` case), each on an item named above.
 
 No v1.0 tag: after 786395c the ECO stage gained the clock leaf swaps
 (431cd22) that close the slice's hold, so this run's database is not the
