@@ -129,3 +129,29 @@ rows before were slice route 5's.
 A fifth run of ``eco_route.tcl`` reached the detailed route's first
 iteration two minutes in, alone but for the CI dry run and the first of
 those sign-off runs, and was stopped by the memory watch at 4 GB free.
+
+Seventh run of the routed repair
+--------------------------------
+
+Run alone on the machine at eight threads, on slice route 6 with the ECO
+stage of 431cd22 (clock leaf swaps), slew limit 320 ps, no hold repair:
+``repair_design`` buffered 911 nets with 486 cells (500 cells new or
+resized), the detailed route took every net again and ended with 0
+violations after seven iterations (978 nets on new cells routed again);
+the slice's own cells 21,188. A sign-off run with ``--only
+slack,clocks,electrical,parasitics,corners,placement,routing`` on its
+database (a configuration copy that differs only in the database path):
+
+- routing, placement and clocks pass;
+- slew: 444 pins over 320 ps at SS in func (was 809), worst 479.4 ps at
+  ``config_repeater79004/A``;
+- setup at SS: -181.0 ps on 158 endpoints (was -42.1 ps on 103),
+  ``u_config.active_coef[44]`` to ``g_lane[14].u_tile/act_coef[44]``;
+  hold passes;
+- flat timing: func setup at SS -236.1 ps (was -172.5), the other runs
+  pass, hold +6.2 ps at FF.
+
+Not taken: the buffers halve the slew misses but cost the configuration
+paths 139 ps, since repair placed them on the wire estimates of a session
+that timed new nets without parasitics (EST-0027). The DRC deck and LVS
+were not run on it.
