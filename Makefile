@@ -96,7 +96,7 @@ slice-views: slice-final
 
 # Hand-off of both levels in build/handoff from their final databases, the tables of the
 # integration notes, then its checks (flow/common/handoff.mk)
-.PHONY: handoff-built
+.PHONY: handoff-built signoff-checks
 handoff: handoff-built
 	$(MAKE) --no-print-directory handoff-check
 
@@ -115,17 +115,30 @@ flat-timing-estimated:
 
 # Full sign-off of both levels, then the project's own checks
 # The tile's sign-off runs in the background beside the slice's flow, once the tile is
-# built, and its log is printed when it ends. Every step runs even when an earlier one
+# built, and the checks that read no sign-off folder run beside the slice's sign-off;
+# each background log is printed when it ends. Every step runs even when an earlier one
 # fails, and the target fails if any did.
+SIGNOFF_EARLY_CHECKS = power-sources-check handoff-check floorplan-check scan-shift four-state four-state-netlist block-figures handoff-test
+SIGNOFF_LATE_CHECKS = handoff-doc flat-timing clock-report checks-test
+
 signoff:
 	@status=0; mkdir -p $(SIGNOFF_OUT); \
 	$(MAKE) --no-print-directory tile-all || status=1; \
 	( signoff run signoff/cdeq_tile.toml -j 4 --out $(SIGNOFF_OUT)/tile > $(SIGNOFF_OUT)/tile.log 2>&1 ) & tile_pid=$$!; \
 	$(MAKE) --no-print-directory handoff-built || status=1; \
 	wait $$tile_pid || status=1; cat $(SIGNOFF_OUT)/tile.log; \
+	( $(MAKE) --no-print-directory signoff-checks CHECK_TARGETS="$(SIGNOFF_EARLY_CHECKS)" > $(SIGNOFF_OUT)/checks_early.log 2>&1 ) & checks_pid=$$!; \
 	signoff run signoff/cdeq_slice.toml -j 8 --out $(SIGNOFF_OUT)/slice || status=1; \
-	for target in power-sources-check handoff-doc handoff-check floorplan-check scan-shift four-state four-state-netlist flat-timing clock-report block-figures checks-test handoff-test; do \
-	  $(MAKE) --no-print-directory $$target || status=1; \
-	done; \
+	wait $$checks_pid || status=1; cat $(SIGNOFF_OUT)/checks_early.log; \
+	$(MAKE) --no-print-directory signoff-checks CHECK_TARGETS="$(SIGNOFF_LATE_CHECKS)" || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: some steps failed, see above"; fi; \
+	exit $$status
+
+# Run each of CHECK_TARGETS, all of them even when one fails; fail if any did
+signoff-checks:
+	@status=0; \
+	for target in $(CHECK_TARGETS); do \
+	  echo "make signoff-checks: $$target started $$(date -u +%H:%M:%S)"; \
+	  $(MAKE) --no-print-directory $$target || { status=1; echo "make signoff-checks: $$target failed"; }; \
+	done; \
 	exit $$status

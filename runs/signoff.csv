@@ -6,7 +6,7 @@ cdeq_slice,core_area_um2,236421
 cdeq_slice,die_area_um2,239213
 cdeq_slice,excepted_endpoints,782
 cdeq_slice,exceptions,32
-cdeq_slice,hold_slack_ns,-0.00028
+cdeq_slice,hold_slack_ns,0.000687
 cdeq_slice,max_delays_ns,4
 cdeq_slice,period_ns,0.889
 cdeq_slice,power_mw,373.887
