@@ -330,3 +330,13 @@ fill. The record of each run is linked in the first column.
      - tile 0 (router)
      - 20,744 (slice own)
      - not recorded
+   * - `Trial H, tile hold cells behind the input buffers <tile_hold_cells.rst>`_
+     - tile, slice timed with it
+     - tile to views (H1, H2); slice route 6 retimed
+     - tile +13.9 (H2, sign-off with ``--only``); slice -38.0 (sign-off with ``--only``); flat -100.7
+     - slice -407.0; flat -23,271
+     - tile +6.4 (FF, sign-off with ``--only``)
+     - not rerun
+     - tile 0 (router)
+     - 27,985 (tile, ECO stage)
+     - not recorded

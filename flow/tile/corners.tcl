@@ -113,3 +113,123 @@ proc tile_trim_hold {{margin 10.0}} {
     puts "tile_trim_hold: $removed hold delay cells taken out"
     return $removed
 }
+
+# Put each hold delay cell that repair left between an input pin and its input buffer behind
+# the buffer instead
+# The slice's last repeater span reaches a tile pin with up to 360 ps of slew at SS, and an
+# HB cell's delay grows with its input slew far more than a buffer's: in flat timing an HB4
+# right at the pin took 332 ps with its wire. Behind the input buffer it sees that buffer's
+# sharp edge. The port's load stays one cell. Called with TILE_HOLD_CELLS = behind (a trial,
+# runs/tile_hold_cells.rst).
+proc tile_hold_behind_input_buffers {} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set port_net [$bterm getNet]
+        set loads [$port_net getITerms]
+        if {[llength $loads] != 1} {
+            continue
+        }
+        set hold_in [lindex $loads 0]
+        set hold [$hold_in getInst]
+        if {![string match HB* [[$hold getMaster] getName]]} {
+            continue
+        }
+        set hold_out [$hold findITerm Y]
+        set middle_net [$hold_out getNet]
+        set middle_loads [lsearch -all -inline -not [$middle_net getITerms] $hold_out]
+        if {[llength $middle_loads] != 1} {
+            continue
+        }
+        set buffer_in [lindex $middle_loads 0]
+        set buffer [$buffer_in getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} {
+            continue
+        }
+        set buffer_out [$buffer findITerm Y]
+        set load_net [$buffer_out getNet]
+        foreach iterm [list $hold_in $hold_out $buffer_in $buffer_out] {
+            $iterm disconnect
+        }
+        $buffer_in connect $port_net
+        $buffer_out connect $middle_net
+        $hold_in connect $middle_net
+        $hold_out connect $load_net
+        # The buffer takes the delay cell's place at the pin and drives the wire across the
+        # tile; the delay cell, a weak driver, goes to the centre of its loads
+        set hold_location [$hold getLocation]
+        set x 0
+        set y 0
+        set count 0
+        foreach iterm [$load_net getITerms] {
+            if {[$iterm getInst] eq $hold} {
+                continue
+            }
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            incr x $load_x
+            incr y $load_y
+            incr count
+        }
+        if {$count > 0} {
+            $hold setLocation [expr {$x / $count}] [expr {$y / $count}]
+        } else {
+            $hold setLocation {*}[$buffer getLocation]
+        }
+        $buffer setLocation {*}$hold_location
+        # The buffer now drives the wire to the delay cell, whose delay grows with its input
+        # slew: a BUFx2 over 16 fF gave 88 ps of slew and an HB3 of 129 ps in flat timing
+        if {[regexp {^BUFx2_ASAP7_75t_(.+)$} [[$buffer getMaster] getName] -> vt]} {
+            $buffer swapMaster [[ord::get_db] findMaster BUFx4f_ASAP7_75t_$vt]
+        }
+        incr moved
+    }
+    puts "tile_hold_behind_input_buffers: $moved delay cells moved behind their input buffer"
+    return $moved
+}
+
+# Give each hold delay cell the smallest HB flavour that keeps its path's hold margin at both
+# corners
+# Repair takes HB4 for every miss, also where a few picoseconds were missing: an HB4 on an
+# act_coef pin kept 22 to 27 ps of hold at FF in tile route 4. Each ps taken off a pin's
+# delay cell is a ps of setup for the slice's long wires into the tile.
+proc tile_size_hold {{margin 10.0}} {
+    set flavours {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+    set resized 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(HB[1-4]xp67)_ASAP7_75t_(.+)$} $master -> flavour vt]} {
+            continue
+        }
+        set name [$inst getName]
+        set output [get_pins $name/Y]
+        set current [lsearch $flavours $flavour]
+        set chosen $master
+        for {set k 0} {$k < $current} {incr k} {
+            set candidate [lindex $flavours $k]_ASAP7_75t_$vt
+            replace_cell $name $candidate
+            set keep 1
+            foreach corner {fast slow} {
+                set path [find_timing_paths -path_delay min -through $output -scenes $corner]
+                if {[llength $path] == 0 || [get_property [lindex $path 0] slack] < $margin} {
+                    set keep 0
+                    break
+                }
+            }
+            if {$keep} {
+                set chosen $candidate
+                break
+            }
+        }
+        if {$chosen ne [[$inst getMaster] getName]} {
+            replace_cell $name $chosen
+        }
+        if {$chosen ne $master} {
+            incr resized
+        }
+    }
+    puts "tile_size_hold: $resized hold delay cells made smaller"
+    return $resized
+}

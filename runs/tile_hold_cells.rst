@@ -1,0 +1,154 @@
+Trial H: the tile's hold delay cells behind its input buffers, sized down
+=========================================================================
+
+A trial of the tile, routed and extracted, and timed with the slice of
+slice route 6 (with the ECO stage's setup and clock leaf swaps) in the
+slice's sign-off and in flat timing. The tile flow ran from its clock tree
+stage on the placed database of tile route 4, in a build folder of its own,
+at four to six threads beside the fifth release run. The change stands
+behind ``TILE_HOLD_CELLS=behind`` (``flow/tile/cts.tcl``,
+``flow/tile/corners.tcl``, ``flow/tile/tile.mk``); unset, the clock tree
+stage writes a database byte for byte equal to tile route 4's (rerun at six
+threads on the release run's placed database, compared with ``cmp``). Not
+taken into the flow yet: see the end. No picture: the change moves single
+cells and shows nothing at the scale of the tile.
+
+Cause
+-----
+
+Flat timing of slice route 6 with its tiles misses setup at SS by 172.5 ps
+on ``u_config.active_coef[91]`` into ``g_lane[14].u_tile/act_coef_q[91]``
+(runs/slice_eco_hold_clock.rst). Inside the tile the pin drove an HB4
+delay cell first and the input buffer after it::
+
+     39.0   24.0  110.8 1269.4 v config_repeater78958/Y (BUFx12f_ASAP7_75t_SL)
+      0.5   42.4  332.1 1601.5 v g_lane[14].u_tile/hold1941/Y (HB4xp67_ASAP7_75t_R)
+      3.2   21.0   37.4 1638.9 v g_lane[14].u_tile/input91/Y (BUFx2_ASAP7_75t_L)
+
+The slice's last span reaches the pin with about 360 ps of slew, and an HB
+cell's delay grows with its input slew far more than a buffer's (HB4 at SS:
+85 ps at 40 ps of input slew and 0.72 fF, 157 ps at 160 ps). A survey of
+tile route 4's hold cells (``scripts/hold_cell_survey.tcl``, summarized by
+``scripts/hold_cell_summary.py``) also shows that hold repair took HB4 for
+almost every miss, also where it left far more hold slack than the margin::
+
+    source         master   cells hold FF min setup SS min
+    act_coef       HB4xp67     96        22.3         44.9
+    act_index      HB4xp67     68        14.8         44.9
+    internal       HB4xp67    363        30.3        566.2
+    win_data       HB4xp67    494        13.7          9.6
+    total 1036: HB1xp67 5, HB4xp67 1031
+
+The Liberty view does not show the first effect: its constraint arcs are
+scalar, taken at the SDC's input transition (the pending ``handoff_liberty``
+item), so the slice's sign-off reads the same path at -42.1 ps.
+
+Change
+------
+
+In the clock tree stage, after hold repair and the trim of unneeded cells:
+
+1. ``tile_hold_behind_input_buffers``: where an input pin drives one HB cell
+   and that cell drives one buffer, the two trade places in the netlist. The
+   buffer goes to the delay cell's place at the pin and drives the wire
+   across the tile; the delay cell goes to the centre of its loads. A BUFx2
+   there becomes a BUFx4f: in the first version of the trial (H1) the BUFx2
+   gave 88 ps of slew over 16 fF and the HB3 behind it 129 ps in flat
+   timing. 696 cells moved.
+2. ``tile_size_hold``: each HB cell takes the smallest flavour (HB1 to HB4)
+   that keeps its path's hold slack at 10 ps at both corners, on placement
+   parasitics. 696 cells made smaller.
+
+A first variant left the delay cell at the pin, behind the buffer, so that
+it drove the wire across the tile: at global route setup at SS read
+-61.5 ps before repair and -53.3 ps after it, on window inputs, since an HB
+cell is a weak driver. It was not routed.
+
+The global route stage's hold repair and its mends then work as before (two
+mends, against five in tile route 4). In H1 the stage also tried the sizing
+after its own hold repair; the session stopped with EST-0104 (inconsistent
+parasitics state), and the stage was left as it is.
+
+Figures
+-------
+
+Tile, the flow's reports and a sign-off run with ``--only
+slack,parasitics,electrical,clocks`` on each database (all four pass for
+both trials):
+
+==========================  ===============  ===============  ===============
+Figure                      tile route 4     trial H1         trial H2
+==========================  ===============  ===============  ===============
+setup at SS, flow, global   -34.4 / -3.6     -22.6 / -5.1     +1.2 / -2.0
+route before / after repair
+setup at SS, flow, ECO      +9.6 ps          +1.5 ps          +13.4 ps
+hold at FF, flow, ECO       +4.9 ps          +7.1 ps          +6.4 ps
+setup / hold, sign-off      +12.0 / +6.4 ps  +4.5 / +7.3 ps   +13.9 / +6.4 ps
+router violations           0                0                0
+logic cells (ECO stage)     27,989           not recorded     27,985
+HB cells                    1,036            1,069            1,060
+HB4 / HB3 / HB2 / HB1       1,031/0/0/5      367/350/54/298   363/355/54/288
+==========================  ===============  ===============  ===============
+
+H2's hold cells by the pin behind them (survey on its extracted layout)::
+
+    source         master   cells hold FF min setup SS min
+    act_coef       HB3xp67     19        15.1         83.9
+    act_coef       HB4xp67     77        21.1         72.0
+    act_index      HB3xp67     10        14.1        100.8
+    act_index      HB4xp67     58        12.6         67.8
+    internal       HB1xp67    283        11.5        656.5
+    internal       HB2xp67     45        15.6        587.9
+    internal       HB4xp67     28        53.3        587.2
+    win_data       HB3xp67    323        13.7         14.1
+    win_data       HB4xp67    192        10.2         13.4
+
+Slice of slice route 6 with the ECO stage's swaps (431cd22), unchanged,
+timed with each tile: the slice's sign-off with ``--only slack`` on the
+trial tile's Liberty views, and ``scripts/flat_timing.sh`` on the trial
+tile's sign-off netlist and parasitics:
+
+==========================  ===============  ===============  ===============
+Figure                      tile route 4     trial H1         trial H2
+==========================  ===============  ===============  ===============
+slice sign-off, setup at    -42.1 ps, 103    -56.9 ps, 24     -38.0 ps, 39
+SS, endpoints missing       endpoints        endpoints        endpoints
+slice sign-off, setup TNS   -334.2 ps        -437.2 ps        -407.0 ps
+slice sign-off, worst pin   act_coef[91],    win_data[77],    win_data[77],
+                            g_lane[14]       g_lane[15]       g_lane[15]
+flat timing, func setup SS  -172.5 ps        -114.9 ps        -100.7 ps
+flat timing, func TNS SS    -96,075 ps       -17,739 ps       -23,271 ps
+flat timing, func hold FF   +6.2 ps          +7.2 ps          +6.3 ps
+==========================  ===============  ===============  ===============
+
+H2's worst flat path is the configuration path of the cause; the slice's
+span and the pin's buffer now take 189.8 ps and the HB4 behind it
+107.9 ps, 72 ps less than the HB4 and BUFx2 before::
+
+     39.6   24.1  110.9 1269.9 v config_repeater78958/Y (BUFx12f_ASAP7_75t_SL)
+      3.3   26.4  189.8 1459.7 v g_lane[14].u_tile/input91/Y (BUFx4f_ASAP7_75t_L)
+      0.6   31.6  107.9 1567.5 v g_lane[14].u_tile/hold1941/Y (HB4xp67_ASAP7_75t_R)
+
+In H2's flat timing, func hold at SS is +18.5 ps and func setup at FF
++101.8 ps; the shift and ``scan_en`` runs at SS pass (setup +1,051.0 and
++802.8 ps, hold +18.5 ps). The two FF runs of those modes were stopped to
+leave the cores to the release run, and have not been read for H2.
+
+What it shows, and what is open
+-------------------------------
+
+- Flat timing gains 72 ps on the worst path and three quarters of its TNS,
+  because the slice's slow edge now meets a buffer. The slice's sign-off
+  gains little (-42.1 to -38.0 ps): its Liberty view takes every pin at the
+  SDC's sharp input transition, where the delay cell at the pin was the
+  cheaper order, and for pins with a long wire inside the tile the delay
+  cell now sees that wire's slew (``win_data[77]`` of the view: setup
+  -39.7 ps in tile route 4, +15.5 ps in H1, -13.7 ps in H2).
+- The sizing runs on placement parasitics with a 10 ps margin, so 77 of the
+  96 ``act_coef`` cells stay HB4 although they keep 21 ps or more of hold at
+  FF once routed, where an HB3 would keep about 13. Sizing them on the
+  routed parasitics needs a re-route of their nets in the ECO stage.
+- The slice was not rebuilt on the trial tile: its repeaters and swaps were
+  made for tile route 4's views. Taking the change means a new tile route,
+  a new slice route on its views, and a full sign-off of both; neither
+  level's sign-off has read a trial database in full.

@@ -21,8 +21,9 @@ recorded at 416cd37, and again in every release run). The slice is routed to
 GDS on the routed tile's views. Its best database is slice route 6 with the
 ECO stage's threshold swaps (0acafc3, runs/slice_eco_setup.rst): in a
 sign-off run with `--only` (every layout and timing check but the DRC deck)
-setup misses by 42.1 ps at SS on 121 endpoints (configuration and window
-pins of the tiles; TT and FF pass) and 809 pins exceed the slew limit;
+setup misses by 42.1 ps at SS on 121 endpoints (103 after the clock leaf
+swaps below; configuration and window pins of the tiles; TT and FF pass)
+and 809 pins exceed the slew limit;
 routing, LVS, equivalence, clocks, port skew and IR drop pass. Hold, which
 missed by 0.28 ps at FF on one input port register, passes since the ECO
 stage also swaps capture clock leaf buffers (431cd22,
@@ -88,7 +89,8 @@ Open, each with its figure and cause in `signoff/pending` or the run records:
 - Slice setup at SS: -42.1 ps on 121 endpoints (slice route 6 with the ECO
   stage's setup swaps, sign-off with `--only`, runs/slice_eco_setup.rst): 43
   configuration pins, 75 window pins, two `win_valid` pins and one input
-  register copy. The swaps took it from -116.2 ps; what is left is in the
+  register copy; 103 endpoints once the clock leaf swaps are added
+  (runs/slice_eco_hold_clock.rst). The swaps took it from -116.2 ps; what is left is in the
   wires: the configuration reaches the outer tiles through four repeater
   spans from the middle of the strip, and each tile's configuration pins
   spread over its whole west edge. Copies of the active bank at the quarter
@@ -110,6 +112,15 @@ Open, each with its figure and cause in `signoff/pending` or the run records:
   configuration at the slice's global route; not yet routed.
 - The tile's window delay cells: three clock tree changes moved the hold
   misses but did not reduce the count (runs/tile_window_hold.rst).
+- Trial H (runs/tile_hold_cells.rst): the tile's hold delay cells behind
+  its input buffers and sized down (`TILE_HOLD_CELLS=behind`; default path
+  byte-identical). The trial tile passes the sign-off's slack, parasitics,
+  electrical and clock checks (setup +13.9 ps, hold +6.4 ps, with
+  `--only`). Timed with slice route 6 unchanged, flat timing's worst func
+  path at SS goes from -172.5 to -100.7 ps and its TNS from -96,075 to
+  -23,271 ps; the slice's sign-off from -42.1 ps on 103 endpoints to
+  -38.0 ps on 39. Not yet taken: it needs a new tile route, a slice route
+  on its views and full sign-off runs.
 - The Liberty views differ from flat timing by more than the 10 ps or 3%
   tolerance on 42 of 100 boundary figures (second release run; 52 on slice
   route 2): the views' setup and hold arcs carry no OCV derate, their
