@@ -340,3 +340,13 @@ fill. The record of each run is linked in the first column.
      - tile 0 (router)
      - 27,985 (tile, ECO stage)
      - not recorded
+   * - `Release, fifth try <release_try5.rst>`_
+     - tile and slice
+     - make signoff from a fresh clone of cea1ae2; tile SIGNOFF PASS (and --release); slice --release SIGNOFF FAIL on the two pending items, its plain sign-off step stopped by the out-of-memory killer
+     - slice -42.1 (SS, sign-off with --release)
+     - slice -334.2 (sign-off)
+     - slice +0.69 (FF, sign-off with --release)
+     - 0 (slice)
+     - 0 (router, both levels); DRC deck passed (slice)
+     - 20,702 (slice own)
+     - 4,664.2 (slice)

@@ -27,7 +27,9 @@ and 809 pins exceed the slew limit;
 routing, LVS, equivalence, clocks, port skew and IR drop pass. Hold, which
 missed by 0.28 ps at FF on one input port register, passes since the ECO
 stage also swaps capture clock leaf buffers (431cd22,
-runs/slice_eco_hold_clock.rst: +0.69 ps at FF, sign-off with `--only`).
+runs/slice_eco_hold_clock.rst: +0.69 ps at FF, sign-off with `--only`; the
+same in the full `--release` run of the fifth release run,
+runs/release_try5.rst).
 Each open item is in `signoff/pending` with its cause. See Release for
 release 1.0.
 
@@ -40,14 +42,15 @@ release runs. The slice's come from the sign-off run with `--only` on slice
 route 6 with the ECO stage's setup swaps (0acafc3, runs/slice_eco_setup.rst)
 and from the third release run at 9d2ec1b (runs/release_try3.rst). The
 slice's rows of `runs/signoff.csv` were renewed at 786395c from sign-off
-runs with `--only` and `--record` on that same database.
+runs with `--only` and `--record` on that same database, and its hold
+figure at cea1ae2 for the clock leaf swaps.
 
 | Target | Required | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Core clock, setup at SS, tile | 889 ps, slack >= 0 | +12.0 ps (sign-off, extracted) | tile route 4, 416cd37 |
 | Hold at SS and FF, tile | >= 0 | +6.4 ps at FF, the worst corner (sign-off) | tile route 4, 416cd37 |
 | Core clock, setup at SS, slice | 889 ps, slack >= 0 | -42.1 ps (sign-off with `--only`; configuration and window pins of the tiles, 121 endpoints); slice route 5: -231.5 ps on 1,849 (recorded) | slice route 6 with setup swaps, 0acafc3 (runs/slice_eco_setup.rst) |
-| Hold, slice | >= 0 | +0.69 ps at FF (`in_data_q[542]`), both modes (sign-off with `--only`, after 36 clock leaf swaps); -0.28 ps before them | slice route 6 with the ECO stage of 431cd22 (runs/slice_eco_hold_clock.rst) |
+| Hold, slice | >= 0 | +0.69 ps at FF (`in_data_q[542]`), both modes, after 36 clock leaf swaps (sign-off with `--only`, and the full `--release` run of the fifth release run); -0.28 ps before them | slice route 6 with the ECO stage of 431cd22 (runs/slice_eco_hold_clock.rst); fifth release run at cea1ae2 (runs/release_try5.rst) |
 | Slew, slice | <= 320 ps | 809 pins over at SS in func (worst 483.5 ps at `wire85059/A`); slice route 5: 2,137 | slice route 6 with setup swaps, 0acafc3 |
 | Flat timing, slice with 16 tiles | slack >= 0 | func setup -172.5 ps into the tiles at SS (configuration into `g_lane[14].u_tile/act_coef_q[91]`), +83.5 ps at FF; func hold +18.5 ps at SS, +6.2 ps at FF; shift and `scan_en` modes pass at SS and FF; both levels routed and extracted (third release run before the swaps: -255.0 ps) | slice route 6 with the ECO stage of 431cd22, tile route 4 (runs/slice_eco_hold_clock.rst) |
 | Throughput | 16 samples per cycle | 16.000 (slice bench, workload) | slice bench, 8f45b50 |
@@ -130,23 +133,27 @@ Open, each with its figure and cause in `signoff/pending` or the run records:
   3.8e-3 on every link from 5 to 60 km, by 3 to 5 times from 40 km up, with no
   link noise; the ideal filter of the paper's tap equation misses up to 35 km
   as well (doc/reach_table.inc).
-- Release 1.0 is not made (see Release); the slice's `--release` run was
-  not made.
+- Release 1.0 is not tagged (see Release).
 - The four-state run of the slice RTL compiles in Icarus in 30 to 40 minutes,
   because of the bit-level generate loops of the adders. It runs in
   `make signoff` only.
 
 ## Release
 
-No release is tagged, and the design is not signed off. The fourth release
-run (runs/release_try4.rst), `make signoff` from a fresh clone of 786395c,
-gave SIGNOFF PASS for the tile (and SIGNOFF PASS with `--release`) and
-SIGNOFF OPEN for the slice: every failure is on that commit's pending list
-(setup -42.1 ps at SS, hold -0.28 ps at FF, slew on 809 pins); routing, DRC,
-LVS, equivalence and the record check passed. The ECO stage's clock leaf
-swaps (431cd22), which close the slice's hold, came after 786395c, so v1.0
-is to be tagged on a fresh-clone release run of a later commit. Earlier
-tries: runs/release_try1.rst to runs/release_try3.rst.
+No release is tagged, and the design is not signed off. The fifth release
+run (runs/release_try5.rst) is `make signoff` from a fresh clone of
+cea1ae2. The tile gave SIGNOFF PASS, and SIGNOFF PASS with `--release`.
+The slice's `--release` run on that build gave SIGNOFF FAIL with 27 checks
+passed and two failed, both on the pending list: setup at SS (-42.1 ps, 103
+endpoints) and slew (809 pins); hold, routing, DRC, LVS, equivalence and
+the record check passed. The slice's own sign-off step inside `make
+signoff` was stopped by the kernel's out-of-memory killer four minutes in,
+when the `--release` run was started beside it, so that run is not a clean
+end-to-end run, and v1.0 is not tagged on it. What remains for the
+release: one more fresh-clone `make signoff` with nothing beside the
+slice's sign-off, then `--release` at both levels and the tag; and, for a
+signed-off release, the slice's setup and slew (see Closed and open).
+Earlier tries: runs/release_try1.rst to runs/release_try4.rst.
 
 ## Using it
 
