@@ -60,14 +60,17 @@ The project's checks
   configuration path of runs/slice_eco_hold_clock.rst); hold +6.2 ps at FF,
   +18.5 ps at SS; shift and ``scan_en`` pass.
 - Clock report: passed at SS and FF. Bad-input tests of ``checks-test``:
-  scan shift 8 of 8 and four-state 5 of 5 passed; the flat timing test was
-  at its ``signed_off_levels`` case (a listed miss while the slice misses
-  setup) and the clock report, block figures, table and supply source tests
-  had not run when this record was written.
-- Hand-off tests: LEF, tile view 4 of 4 and Liberty 4 of 4 passed.
-- ``make signoff`` had not ended when this record was written (20:35, 5 h
-  18 min after its start). It cannot end with exit code 0: the slice's
-  sign-off step was stopped, and the Liberty check and flat timing failed.
+  scan shift 8 of 8 and four-state 5 of 5 passed; flat timing 13 of 14
+  (``signed_off_levels`` fails while the slice misses setup, a listed
+  miss). That failure ended the ``checks-test`` recipe, so its clock report,
+  block figures, table and supply source tests were run afterwards by hand
+  on the same build, from the clone's scripts: clock report 6 of 6, block
+  figures 6 of 6, tables all passed, supply sources 4 of 4. The recipe now
+  runs every test and fails at its end if any failed.
+- Hand-off tests: LEF 12 of 12, tile view 4 of 4 and Liberty 4 of 4 passed.
+- ``make signoff`` ended with exit code 2 after 18,850 s (5 h 14 min); the
+  steps that failed were the slice's sign-off (stopped), ``handoff-check``
+  (the Liberty check), ``flat-timing`` and ``checks-test``.
 
 Release 1.0
 -----------

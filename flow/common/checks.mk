@@ -54,11 +54,15 @@ power-sources-check:
 	cd $(CHECKS_ROOT) && python3 scripts/power_sources.py --db $(CHECKS_SLICE_BUILD)/2_2_pdn.odb --check
 
 # Show that each of these scripts fails on a bad input and passes on a good one
+# Every test runs even when an earlier one fails, and the target fails if any did.
 checks-test:
-	cd $(CHECKS_ROOT) && bash tests/run_scan_shift_test.sh
-	cd $(CHECKS_ROOT) && bash tests/run_four_state_test.sh
-	cd $(CHECKS_ROOT) && bash tests/run_flat_timing_test.sh $(CHECKS_TILE_SIGNOFF) $(CHECKS_SLICE_SIGNOFF)
-	cd $(CHECKS_ROOT) && bash tests/run_clock_report_test.sh $(CHECKS_TILE_SIGNOFF) $(CHECKS_SLICE_SIGNOFF)
-	cd $(CHECKS_ROOT) && bash tests/run_block_figures_test.sh $(CHECKS_TILE_DB) $(CHECKS_SLICE_PLACED_DB)
-	cd $(CHECKS_ROOT) && bash tests/run_doc_tables_test.sh
-	cd $(CHECKS_ROOT) && bash tests/run_power_sources_test.sh $(CHECKS_SLICE_BUILD)/2_2_pdn.odb $(CHECKS_SLICE_BUILD)/2_1_floorplan.odb
+	@status=0; cd $(CHECKS_ROOT); \
+	bash tests/run_scan_shift_test.sh || status=1; \
+	bash tests/run_four_state_test.sh || status=1; \
+	bash tests/run_flat_timing_test.sh $(CHECKS_TILE_SIGNOFF) $(CHECKS_SLICE_SIGNOFF) || status=1; \
+	bash tests/run_clock_report_test.sh $(CHECKS_TILE_SIGNOFF) $(CHECKS_SLICE_SIGNOFF) || status=1; \
+	bash tests/run_block_figures_test.sh $(CHECKS_TILE_DB) $(CHECKS_SLICE_PLACED_DB) || status=1; \
+	bash tests/run_doc_tables_test.sh || status=1; \
+	bash tests/run_power_sources_test.sh $(CHECKS_SLICE_BUILD)/2_2_pdn.odb $(CHECKS_SLICE_BUILD)/2_1_floorplan.odb || status=1; \
+	if [ $$status -ne 0 ]; then echo "make checks-test: some tests failed, see above"; fi; \
+	exit $$status
