@@ -273,24 +273,75 @@ hold at FF, worst           +6.4 ps          +6.4 ps          +6.0 ps
 These figures keep the routed wires' parasitics on the resized cells'
 nets; a smaller cell changes only its pins.
 
-The ECO stage now does this under ``TILE_HOLD_CELLS=behind``
-(``tile_eco_size_hold`` in ``flow/tile/eco.tcl``), at the 10 ps margin:
-fillers out, the cells resized in place (each smaller flavour is narrower,
-and keeps its origin), the wires of the 445 cells' nets removed, an
-incremental global route, the detailed route, fillers again. It does not
-work yet. In two runs the router's first iteration left 2,301 violations
-and its second 471, and in its third it stopped on DRT-1231 (a pin
-without an access point) on ``g_cluster[3].u_cluster.product_q_q[11]/SI`` and
-``u_accumulate.partial_sum_q_q[0]/SI``. The stage then removes the wires of
-such a pin's net and routes again, as the help of the sign-off command
+The ECO stage did this for a while under ``TILE_HOLD_CELLS=behind``
+(``tile_eco_size_hold``, since taken out of ``flow/tile/eco.tcl``), at the
+10 ps margin: fillers out, the cells resized in place (each smaller flavour
+is narrower, and keeps its origin), the wires of the 445 cells' nets
+removed, an incremental global route, the detailed route, fillers again.
+It did not work. In two runs the router's first iteration left 2,301
+violations and its second 471, and in its third it stopped on DRT-1231 (a
+pin without an access point) on
+``g_cluster[3].u_cluster.product_q_q[11]/SI`` and
+``u_accumulate.partial_sum_q_q[0]/SI``. The stage then removed the wires
+of such a pin's net and routed again, as the help of the sign-off command
 advises for this error, but the first of these nets had already lost its
-wires as a resized cell's net, so the stage stops. A run between those
+wires as a resized cell's net, so the stage stopped. A run between those
 two was stopped by the memory guard (a script that stops trial runs when
 less than 5 GB is free) as the release run's sign-off started.
-Unset, the stage only defines the procedure; its database was not rebuilt
-to check that it stays byte for byte the same.
 
-Next for this item: find why those two scan inputs lose their access
-points (the fillers are out while the router runs, and the resized cells
-sit at their old origins), then route again and time the result with the
-slice.
+The delay cells sized at global route
+-------------------------------------
+
+The sizing moved from the routed tile to the end of the global route stage
+(``flow/tile/global_route.tcl``, under ``TILE_HOLD_CELLS=behind``, which is
+now part of that stage's input hash): after repair, the delay cells are
+sized with ``tile_size_hold`` at the 10 ps margin on the global route
+parasitics, inside an incremental global route, and the detailed route
+that follows routes their nets with the rest. No cell moves, since each
+only shrinks in place. The tile was rebuilt from the RTL with
+``TILE_HOLD_CELLS=behind`` at six threads (``make tile-all``), and its
+stages up to repair at global route repeat trial H's exactly (the same
+figures, the same 363/355/54/288 delay cells):
+
+==============================  ==================  ==================
+Figure                          trial H             trial H, sized at
+                                                    global route
+==============================  ==================  ==================
+cells made smaller              --                  581
+HB4 / HB3 / HB2 / HB1           363/355/54/288      117/244/306/393
+setup at SS, global route       -2.0 ps             +2.1 ps
+detailed route violations       0                   0
+setup at SS, routed, extracted  +13.4 ps            +16.2 ps
+hold at FF, routed, extracted   --                  +3.3 ps, +5.3 ps
+                                                    after 20 swaps
+sign-off (``--only`` for        setup +13.9 ps,     SIGNOFF PASS, 27
+trial H; full run here)         hold +6.4 ps        passed: setup
+                                                    +14.5 ps, hold
+                                                    +4.8 ps, 18.63 mW
+==============================  ==================  ==================
+
+The tile's LEF is byte for byte trial H's, so the slice's floorplan,
+placement and routes on trial H's views stand for this tile too. Its
+Liberty views ask less of the slice at every configuration and window pin.
+Against trial H's views (the larger of the rise and fall figures of each
+pin's scalar setup and hold constraint, ``scripts/lib_constraint_diff.py``
+on the two SS and the two FF views):
+
+=======================  ===========================  ===========================
+Pins                     setup constraint at SS,      hold constraint at SS,
+                         change (min / median / max)  change (min / median / max)
+=======================  ===========================  ===========================
+``act_*`` (171)          -28.3 / -25.4 / +2.0 ps      -2.0 / +17.1 / +22.0 ps
+``win_data`` (528)       -60.9 / -23.9 / +3.0 ps      -3.4 / +20.1 / +81.8 ps
+=======================  ===========================  ===========================
+
+At FF the setup constraints fall by a median of 11.6 ps (configuration)
+and 10.1 ps (window), and the hold constraints rise by 11.5 and 11.0 ps.
+Against tile route 4's views (the release run's), the setup constraints
+fall by a median of 28.8 ps (configuration) and 47.1 ps (window). The
+slice pays the rise in hold constraints only where its own wires are
+short, and its boundary paths into the tiles run through the strip's
+repeater chains.
+
+Next for this item: the slice's ECO stages on this tile's views and the
+trial H slice route, then sign-off of the slice.

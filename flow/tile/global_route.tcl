@@ -146,6 +146,25 @@ if {$setup_worst < 0 || $hold_worst < 0 || $electrical ne ""} {
     close $channel
 }
 
+# With TILE_HOLD_CELLS = behind (a trial, runs/tile_hold_cells.rst), the delay cells are sized
+# again on the global route parasitics, where most keep far more hold than the clock tree
+# stage's placement estimate gave them. Each only shrinks in place, so no cell moves, and the
+# detailed route that follows routes the changed nets with the rest. (Sizing them on the
+# routed database instead stopped its detailed route on DRT-1231.)
+if {[info exists ::env(TILE_HOLD_CELLS)] && $::env(TILE_HOLD_CELLS) eq "behind"} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    set resized_hold [tile_size_hold 10.0]
+    global_route -end_incremental -congestion_report_file $report_dir/congestion_size_hold.rpt
+    estimate_parasitics -global_routing
+    puts "global_route: after sizing $resized_hold delay cells"
+    tile_corner_slack
+    set channel [open $report a]
+    puts $channel "global_route: $resized_hold delay cells made smaller, global route parasitics"
+    tile_corner_slack $channel
+    close $channel
+}
+
 check_placement -verbose
 check_setup_strict
 write_db $build_dir/5_1_global_route.odb

@@ -161,7 +161,7 @@ $(TILE_BUILD)/4_1_cts.odb: $(TILE_BUILD)/4_1_cts.inputs
 
 $(TILE_BUILD)/5_1_global_route.inputs: $(TILE_BUILD)/4_1_cts.odb $(TILE_FLOW)/global_route.tcl $(TILE_SDC) \
 		$(TILE_LATE) tile-force
-	$(tile_hash)
+	$(call tile_hash,$(TILE_HOLD_CELLS))
 
 $(TILE_BUILD)/5_1_global_route.odb: $(TILE_BUILD)/5_1_global_route.inputs
 	$(call tile_stage,$(TILE_FLOW)/global_route.tcl)
@@ -185,7 +185,7 @@ $(TILE_BUILD)/5_2_route.spef: $(TILE_BUILD)/5_2_route.odb $(TILE_FLOW)/extract.t
 
 $(TILE_BUILD)/6_final.inputs: $(TILE_BUILD)/5_2_route.odb $(TILE_BUILD)/5_2_route.spef $(TILE_FLOW)/eco.tcl $(TILE_ROOT)/flow/common/eco.tcl \
 		$(TILE_SDC) $(TILE_LATE) tile-force
-	$(call tile_hash,$(TILE_HOLD_CELLS))
+	$(tile_hash)
 
 $(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/6_final.inputs
 	$(call tile_stage,$(TILE_FLOW)/eco.tcl)
