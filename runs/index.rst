@@ -350,6 +350,26 @@ fill. The record of each run is linked in the first column.
      - not routed
      - 20,583 (slice own, after hold repair)
      - not recorded
+   * - `Tile, delay cells sized at global route <tile_hold_cells.rst>`_
+     - tile
+     - RTL to GDS and views with ``TILE_HOLD_CELLS=behind`` (581 delay cells smaller at global route); full sign-off
+     - +2.1 (global route); +16.2 (routed, extracted); +14.5 (sign-off, SIGNOFF PASS)
+     - 0.0
+     - +4.8 (FF, sign-off)
+     - 0
+     - 0 (router); DRC deck passed
+     - 27,985 (logic cells at global route)
+     - 3,942.8
+   * - `Slice route 8 <slice_route8.rst>`_
+     - slice
+     - detailed route on trial H's views, ECO stage on the new tile's views (swaps aimed at 10 and at 25 ps), routed repair; sign-off; built by hand from stages in separate folders
+     - -2.2 (sign-off, swaps at 25 ps, 1 endpoint); -4.9 (swaps at 10 ps); -202.3 (routed repair); flat -56.8
+     - -2.2; -67.0; -2,459 (sign-off)
+     - -3.6 (FF, shift); -0.04 (FF, func)
+     - 0
+     - 0 (router, route and routed repair)
+     - 20,583 (slice own); 21,098 with the routed repair
+     - not recorded
    * - `Release, fifth try <release_try5.rst>`_
      - tile and slice
      - make signoff from a fresh clone of cea1ae2; tile SIGNOFF PASS (and --release); slice --release SIGNOFF FAIL on the two pending items, its plain sign-off step stopped by the out-of-memory killer

@@ -343,5 +343,7 @@ slice pays the rise in hold constraints only where its own wires are
 short, and its boundary paths into the tiles run through the strip's
 repeater chains.
 
-Next for this item: the slice's ECO stages on this tile's views and the
-trial H slice route, then sign-off of the slice.
+The slice's ECO stage on this tile's views, over trial H's slice route,
+and its sign-off are in runs/slice_route8.rst. ``TILE_HOLD_CELLS=behind``
+is now the flow's default (``flow/tile/tile.mk``); given empty, the flow
+keeps repair's delay cells as tile route 4 had them.

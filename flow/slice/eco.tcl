@@ -52,10 +52,12 @@ set eco_reference_cells [eco_reference_registers]
 set ::eco_allow_slvt 1
 # Slack read in the session after swaps came out 12.6 ps better than the final report's
 # (slice route 6: -29.5 against -42.1 ps at SS), so each pass starts from timing
-# recomputed on the parasitics read anew, and aims at 10 ps.
+# recomputed on the parasitics read anew. On slice route 8 the swaps met their 10 ps
+# target in this session and sign-off still read -4.9 ps on 41 endpoints, about 15 ps
+# less; aimed at 25 ps, they left one endpoint at -2.2 ps (runs/slice_route8.rst).
 set setup_swaps 0
 for {set pass 1} {$pass <= 6} {incr pass} {
-  set swaps [eco_swap max 10 8]
+  set swaps [eco_swap max 25 8]
   puts "eco: setup pass $pass, $swaps threshold swaps"
   incr setup_swaps $swaps
   if {$swaps == 0} {

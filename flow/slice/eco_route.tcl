@@ -1,12 +1,15 @@
 # Slice slew and setup repair with new cells on the routed layout
 #
-# Not a stage of the flow yet. Run by hand on slice route 6's ECO database
-# (runs/slice_eco_setup.rst), it buffered 911 slew misses with 486 cells,
-# added hold cells and legalized 580 new and 14 resized cells, but the
-# detailed route that followed took up the whole design's wires (the same
-# 148,801 and 126,231 track assignment wires as the full route) and 27 GB, and
-# was stopped each of four times beside other runs, before its first iteration
-# ended.
+# Not a stage of the flow. Run by hand on slice route 6's ECO database
+# (runs/slice_eco_setup.rst), it buffered 911 slew misses with 486 cells, but the
+# detailed route that followed takes up the whole design's wires (the same track
+# assignment as the full route) and about 27 GB, and was stopped each of four times
+# beside other runs, before its first iteration ended. Alone, on slice route 8's ECO
+# database (runs/slice_route8.rst), it buffered 990 slew misses with 515 cells and its
+# route ended clean in 84 minutes, but sign-off read setup at SS -202.3 ps: repair put
+# BUFx3 cells behind the configuration repeaters, and the setup repair that followed
+# reported no setup violation (the new nets had no extracted parasitics in this session,
+# which is the likely reason; not checked).
 #
 # Runs on the ECO stage's database (threshold swaps done) with the parasitics
 # that the ECO stage extracted. Repair buffers or resizes what the swaps could

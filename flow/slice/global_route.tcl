@@ -82,11 +82,13 @@ trim_hold_buffers
 # The worst tenth of the nets by slack get the low-resistance layers first.
 # On slice route 3's tree this moved a third of the M4 demand to M6 and
 # lowered the overflow from 89 to 66.
-# SLICE_GRT_ITERATIONS sets the congestion iterations (10 unless given; it is not part of the
-# stage's input hash, so remove 5_1_global_route.odb.inputs to rerun with another count). On the
-# views of the tile trial H one overflow stayed after 10, and the route lost the resistance-aware
-# layers' gain (-346.6 ps); with 50 it routed clean in 33 minutes (runs/tile_hold_cells.rst).
-set congestion_iterations [expr {[info exists ::env(SLICE_GRT_ITERATIONS)] ? $::env(SLICE_GRT_ITERATIONS) : 10}]
+# SLICE_GRT_ITERATIONS sets the congestion iterations, 50 unless given (it is not part of the
+# stage's input hash, so remove 5_1_global_route.odb.inputs to rerun with another count). The
+# router stops iterating once the overflow is gone, so a route that clears in fewer gives the
+# same result. On the views of the tile's hold cell change (TILE_HOLD_CELLS=behind) one
+# overflow stayed after 10, and the route lost the resistance-aware layers' gain (-346.6 ps);
+# with 50 it routed clean in 33 minutes and read -133.2 ps (runs/tile_hold_cells.rst).
+set congestion_iterations [expr {[info exists ::env(SLICE_GRT_ITERATIONS)] ? $::env(SLICE_GRT_ITERATIONS) : 50}]
 pin_access
 utl::teeStringBegin
 global_route -congestion_iterations $congestion_iterations -allow_congestion -congestion_report_file $report_dir/congestion.rpt -verbose \
@@ -100,6 +102,18 @@ foreach line [split $route_text \n] {
   }
 }
 close $channel
+
+# Read the route's total overflow from its congestion table
+set overflow -1
+foreach line [split $route_text \n] {
+  if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $line -> total]} {
+    set overflow $total
+  }
+}
+if {$overflow < 0} {
+  error "global_route: no total overflow in the router's congestion table"
+}
+puts "global_route: total overflow $overflow"
 
 # Report the worst setup slack of each class of path at the slow corner
 proc class_slack {channel label args} {
@@ -133,6 +147,17 @@ proc class_report {report title} {
 estimate_parasitics -global_routing
 slice_summary "global_route: before repair, global route parasitics" $report
 class_report $report "before repair"
+
+# A route that keeps overflow stops the flow here, once its congestion and timing are
+# reported: the detailed route would start from guides that do not fit, and the leftover
+# overflow costs the resistance-aware layers' gain. SLICE_GRT_ALLOW_OVERFLOW=1 goes on
+# all the same, for trials.
+if {$overflow > 0 && !([info exists ::env(SLICE_GRT_ALLOW_OVERFLOW)] && $::env(SLICE_GRT_ALLOW_OVERFLOW) eq "1")} {
+  set channel [open $report a]
+  puts $channel "global_route: stopped, $overflow overflow left after $congestion_iterations congestion iterations"
+  close $channel
+  error "global_route: $overflow overflow left after $congestion_iterations congestion iterations, see $report_dir/congestion.rpt"
+}
 
 # Repair hold with global route parasitics
 # The placement estimate left hold misses of up to 31 ps at FF on the input

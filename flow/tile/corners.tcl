@@ -119,7 +119,7 @@ proc tile_trim_hold {{margin 10.0}} {
 # The slice's last repeater span reaches a tile pin with up to 360 ps of slew at SS, and an
 # HB cell's delay grows with its input slew far more than a buffer's: in flat timing an HB4
 # right at the pin took 332 ps with its wire. Behind the input buffer it sees that buffer's
-# sharp edge. The port's load stays one cell. Called with TILE_HOLD_CELLS = behind (a trial,
+# sharp edge. The port's load stays one cell. Called with TILE_HOLD_CELLS = behind (the default,
 # runs/tile_hold_cells.rst).
 proc tile_hold_behind_input_buffers {} {
     set block [ord::get_db_block]

@@ -42,7 +42,7 @@ tile_clock_report $report
 repair_timing -setup -setup_margin 5 -skip_vt_swap -skip_crit_vt_swap
 tile_repair_hold
 tile_trim_hold
-# With TILE_HOLD_CELLS = behind (a trial, runs/tile_hold_cells.rst), the delay cells at the
+# With TILE_HOLD_CELLS = behind (the default, runs/tile_hold_cells.rst), the delay cells at the
 # input pins go behind the input buffers, and every delay cell is made as small as hold allows
 if {[info exists ::env(TILE_HOLD_CELLS)] && $::env(TILE_HOLD_CELLS) eq "behind"} {
     tile_hold_behind_input_buffers

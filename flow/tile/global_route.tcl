@@ -146,7 +146,7 @@ if {$setup_worst < 0 || $hold_worst < 0 || $electrical ne ""} {
     close $channel
 }
 
-# With TILE_HOLD_CELLS = behind (a trial, runs/tile_hold_cells.rst), the delay cells are sized
+# With TILE_HOLD_CELLS = behind (the default, runs/tile_hold_cells.rst), the delay cells are sized
 # again on the global route parasitics, where most keep far more hold than the clock tree
 # stage's placement estimate gave them. Each only shrinks in place, so no cell moves, and the
 # detailed route that follows routes the changed nets with the rest. (Sizing them on the

@@ -151,8 +151,10 @@ tile-all: tile-views tile-gds tile-final tile-stage-paths
 
 TILE_LATE = $(TILE_COMMON) $(TILE_FLOW)/corners.tcl
 
-# TILE_HOLD_CELLS = behind puts the input pins' hold delay cells behind the input buffers and
-# sizes every delay cell down (a trial, runs/tile_hold_cells.rst); unset, repair's cells stay
+# TILE_HOLD_CELLS = behind (the default) puts the input pins' hold delay cells behind the input
+# buffers and sizes every delay cell down, at the clock tree and again at global route
+# (runs/tile_hold_cells.rst); given empty, repair's cells stay where tile route 4 had them
+export TILE_HOLD_CELLS ?= behind
 $(TILE_BUILD)/4_1_cts.inputs: $(TILE_BUILD)/3_3_place.odb $(TILE_FLOW)/cts.tcl $(TILE_SDC) $(TILE_LATE) tile-force
 	$(call tile_hash,$(TILE_HOLD_CELLS))
 

@@ -13,31 +13,28 @@ copies of a hardened lane tile (`cdeq_tile`) do the arithmetic.
 
 ![Routed tile](runs/tile_route4.png)
 
-![Slice route 6, placement at global route](runs/slice_route6.png)
+![Slice route 8, final database](runs/slice_route8.png)
 
 The design is not signed off. The RTL is frozen at commit 497caf4. The tile
 is signed off: its full sign-off run gives SIGNOFF PASS (tile route 4,
-recorded at 416cd37, and again in every release run). The slice is routed to
-GDS on the routed tile's views. Its best database is slice route 6 with the
-ECO stage's threshold swaps (0acafc3, runs/slice_eco_setup.rst): in a
-sign-off run with `--only` (every layout and timing check but the DRC deck)
-setup misses by 42.1 ps at SS on 121 endpoints (103 after the clock leaf
-swaps below; configuration and window pins of the tiles; TT and FF pass)
-and 809 pins exceed the slew limit;
-routing, LVS, equivalence, clocks, port skew and IR drop pass. Hold, which
-missed by 0.28 ps at FF on one input port register, passes since the ECO
-stage also swaps capture clock leaf buffers (431cd22,
-runs/slice_eco_hold_clock.rst: +0.69 ps at FF, sign-off with `--only`; the
-same in the full `--release` runs of the fifth and sixth release runs,
-runs/release_try5.rst and runs/release_try6.rst).
-Each open item is in `signoff/pending` with its cause. Release 1.0 is
-tagged at 4e0262f from the sixth release run, not signed off (see
-Release).
+recorded at 416cd37, and again in every release run; the tile with its
+hold delay cells behind the input buffers, now the flow's default, also
+gives SIGNOFF PASS, runs/tile_hold_cells.rst). The slice is routed to GDS
+on the routed tile's views. Release 1.0 (`v1.0`, 4e0262f, sixth release
+run) misses setup at SS by 42.1 ps on 103 endpoints and the slew limit on
+809 pins; hold, routing, DRC, LVS, equivalence and IR drop pass (see
+Release). Slice route 8 (runs/slice_route8.rst), a trial assembled from
+stages run by hand in separate folders on the new tile's views (the record
+says which stage ran where and with which settings), brings setup at SS to -2.2 ps on one endpoint, with hold missing by 0.04 ps
+at FF in func and 3.6 ps at FF in shift, 833 pins over the slew limit, and
+flat timing at -56.8 ps (was -172.5 ps); it has not been rebuilt by `make
+signoff`. Each open item is in `signoff/pending` with its cause.
 
 ## Targets and results
 
 Figures are from the run records in `runs/`, at the commit named in each
-row. The tile's sign-off figures come from its run recorded in
+row. Slice route 8's figures come from the flow settings of the commit that
+adds runs/slice_route8.rst, applied by hand as that record says. The tile's sign-off figures come from its run recorded in
 `runs/signoff.csv` at 416cd37 (SIGNOFF PASS), repeated exactly by the three
 release runs. The slice's come from the sign-off run with `--only` on slice
 route 6 with the ECO stage's setup swaps (0acafc3, runs/slice_eco_setup.rst)
@@ -48,12 +45,12 @@ figure at cea1ae2 for the clock leaf swaps.
 
 | Target | Required | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock, setup at SS, tile | 889 ps, slack >= 0 | +12.0 ps (sign-off, extracted) | tile route 4, 416cd37 |
-| Hold at SS and FF, tile | >= 0 | +6.4 ps at FF, the worst corner (sign-off) | tile route 4, 416cd37 |
-| Core clock, setup at SS, slice | 889 ps, slack >= 0 | -42.1 ps (sign-off with `--only`; configuration and window pins of the tiles, 121 endpoints); slice route 5: -231.5 ps on 1,849 (recorded) | slice route 6 with setup swaps, 0acafc3 (runs/slice_eco_setup.rst) |
-| Hold, slice | >= 0 | +0.69 ps at FF (`in_data_q[542]`), both modes, after 36 clock leaf swaps (sign-off with `--only`, and the full `--release` runs of the fifth and sixth release runs); -0.28 ps before them | slice route 6 with the ECO stage of 431cd22 (runs/slice_eco_hold_clock.rst); fifth and sixth release runs at cea1ae2 and 4e0262f (runs/release_try5.rst, runs/release_try6.rst) |
-| Slew, slice | <= 320 ps | 809 pins over at SS in func (worst 483.5 ps at `wire85059/A`); slice route 5: 2,137 | slice route 6 with setup swaps, 0acafc3 |
-| Flat timing, slice with 16 tiles | slack >= 0 | func setup -172.5 ps into the tiles at SS (configuration into `g_lane[14].u_tile/act_coef_q[91]`), +83.5 ps at FF; func hold +18.5 ps at SS, +6.2 ps at FF; shift and `scan_en` modes pass at SS and FF; both levels routed and extracted (third release run before the swaps: -255.0 ps) | slice route 6 with the ECO stage of 431cd22, tile route 4 (runs/slice_eco_hold_clock.rst) |
+| Core clock, setup at SS, tile | 889 ps, slack >= 0 | +14.5 ps with the delay cells behind the input buffers (sign-off, SIGNOFF PASS); tile route 4: +12.0 ps | flow of b24a700 with `TILE_HOLD_CELLS=behind`, now the default (runs/tile_hold_cells.rst); tile route 4, 416cd37 |
+| Hold at SS and FF, tile | >= 0 | +4.8 ps at FF with the delay cells behind the input buffers; tile route 4: +6.4 ps at FF, the worst corner (sign-off) | as above |
+| Core clock, setup at SS, slice | 889 ps, slack >= 0 | -2.2 ps on 1 endpoint (`pt_in_data[357]` to the first pass-through stage; sign-off, trial assembled by hand); release 1.0: -42.1 ps on 103 (configuration and window pins of the tiles) | slice route 8, ECO swaps aimed at 25 ps, flow of this commit (runs/slice_route8.rst); sixth release run, 4e0262f |
+| Hold, slice | >= 0 | slice route 8: -0.04 ps at FF in func (`in_data[224]`), -3.6 ps at FF in shift (`scan_in[32]` to `in_data_q[8]/SI`); release 1.0: +0.69 ps at FF (`in_data_q[542]`), both modes, after 36 clock leaf swaps | slice route 8 (runs/slice_route8.rst); fifth and sixth release runs at cea1ae2 and 4e0262f (runs/release_try5.rst, runs/release_try6.rst) |
+| Slew, slice | <= 320 ps | slice route 8: 833 pins over at SS in func (worst 449.5 ps at `g_lane[0].u_tile/win_data[441]`); release 1.0: 809 (worst 483.5 ps) | slice route 8; sixth release run, 4e0262f |
+| Flat timing, slice with 16 tiles | slack >= 0 | slice route 8: func setup -56.8 ps into the tiles at SS (window into `g_lane[0]`), the other five runs pass, worst hold +6.3 ps at FF; release 1.0: -172.5 ps (configuration into `g_lane[14].u_tile/act_coef_q[91]`); both levels routed and extracted | slice route 8 with the tile of `TILE_HOLD_CELLS=behind` (runs/slice_route8.rst); sixth release run, 4e0262f |
 | Throughput | 16 samples per cycle | 16.000 (slice bench, workload) | slice bench, 8f45b50 |
 | Latency | constant, <= 11 cycles | 11 (slice bench, workload) | slice bench, 8f45b50 |
 | Bit-exact against the model | every word | all workload, limits, random and swap vectors match | both benches, 8f45b50 |
@@ -90,47 +87,52 @@ and LVS checks pass (third release run). Design review rows 9, 12, 14, 17,
 
 Open, each with its figure and cause in `signoff/pending` or the run records:
 
-- Slice setup at SS: -42.1 ps on 121 endpoints (slice route 6 with the ECO
-  stage's setup swaps, sign-off with `--only`, runs/slice_eco_setup.rst): 43
-  configuration pins, 75 window pins, two `win_valid` pins and one input
-  register copy; 103 endpoints once the clock leaf swaps are added
-  (runs/slice_eco_hold_clock.rst). The swaps took it from -116.2 ps; what is left is in the
-  wires: the configuration reaches the outer tiles through four repeater
-  spans from the middle of the strip, and each tile's configuration pins
-  spread over its whole west edge. Copies of the active bank at the quarter
-  points closed the configuration at global route but cost the window 277 ps
-  (runs/slice_route7.rst, trials D and D2; not taken).
-- Slice slew: 809 pins over 320 ps at SS, on the same long wires.
-- The DRC deck on the slice: not rerun on slice route 6 outside the release
-  run (see Release).
-- Flat timing of the routed slice with its tiles (slice route 6 with the
-  ECO stage's swaps, tile route 4, runs/slice_eco_hold_clock.rst): func
-  setup -172.5 ps at SS into the tiles, a configuration path that the
-  slice's sign-off reads at -42.1 ps through the tile's Liberty view. The
-  difference is the tile's HB4 hold cell behind the pin, whose delay grows
-  with the 358 ps slew of the slice's last span, and the active bank's
-  clock, 65.6 ps after the capturing register's. The other five runs pass,
-  worst hold +6.2 ps at FF.
+- Slice setup at SS. Release 1.0 (sixth release run): -42.1 ps on 103
+  endpoints, configuration and window pins of the tiles; the ECO stage's
+  swaps took it from -116.2 ps, and what is left is in the strip's wires
+  (four repeater spans from the middle of the strip to the outer tiles).
+  Copies of the active bank at the quarter points closed the configuration
+  at global route but cost the window 277 ps (runs/slice_route7.rst, not
+  taken). Slice route 8 (runs/slice_route8.rst), on the views of the tile
+  with its delay cells behind the input buffers, with 50 congestion
+  iterations at global route and the ECO stage's swaps aimed at 25 ps:
+  -2.2 ps on one endpoint, an input port path of the pass-through. Built
+  by hand from stages in separate folders; the flow of this commit has
+  these settings, and a `make signoff` rebuild has not been run on it.
+- Slice hold on slice route 8: -0.04 ps at FF in func on `in_data[224]`,
+  and -3.6 ps at FF in shift on `scan_in[32]` to `in_data_q[8]/SI`. The ECO
+  stage times the input port paths about 10 ps worse than sign-off and
+  does not time the shift mode. Release 1.0 passes hold (+0.69 ps).
+- Slice slew: 833 pins over 320 ps at SS on slice route 8 (809 in release
+  1.0), on the strip's long wires and the window pins of the outer tiles.
+  The routed repair (`flow/slice/eco_route.tcl`, by hand on slice route 8)
+  took it to 491 pins with 515 buffers and a clean incremental route, but
+  put BUFx3 cells behind the configuration repeaters and cost 200 ps of
+  setup; not taken.
+- Flat timing of the routed slice with its tiles: func setup at SS
+  -56.8 ps on slice route 8 (a window path into `g_lane[0]`, whose last
+  span reaches the tile pin with 450 ps of slew), against -172.5 ps in
+  release 1.0 (a configuration path, through the tile's HB4 cell at the
+  pin and an active bank clocked 65.6 ps after the capturing register).
+  The other five runs pass on slice route 8 (worst hold +6.3 ps at FF).
+- Slice routing on slice route 8: sign-off's routing check finds 4 M4
+  end-of-line spacing misses between two nets at one point (547.2, 53.0
+  um), which the router's own check did not report; release 1.0 passes.
+  The DRC deck on slice route 8 was still running when these figures were
+  written.
 - Trial E (runs/tile_config_pins.rst): the tile's configuration pins packed
   at the south end of its west edge, next to the strip, gained 18 ps on the
   configuration at the slice's global route; not yet routed.
 - The tile's window delay cells: three clock tree changes moved the hold
   misses but did not reduce the count (runs/tile_window_hold.rst).
-- Trial H (runs/tile_hold_cells.rst): the tile's hold delay cells behind
-  its input buffers and sized down (`TILE_HOLD_CELLS=behind`; default path
-  byte-identical). The trial tile passes the sign-off's slack, parasitics,
-  electrical and clock checks (setup +13.9 ps, hold +6.4 ps, with
-  `--only`). Timed with slice route 6 unchanged, flat timing's worst func
-  path at SS goes from -172.5 to -100.7 ps and its TNS from -96,075 to
-  -23,271 ps; the slice's sign-off from -42.1 ps on 103 endpoints to
-  -38.0 ps on 39. The slice flow on the trial's views, to global route:
-  with the stage's 10 congestion iterations one overflow stayed and setup
-  read -346.6 ps; with 50 (`SLICE_GRT_ITERATIONS=50`) the route was clean
-  and read -133.2 ps, TNS -5,292 ps, against the release run's -127.6 ps
-  and -11,750 ps on tile route 4's views. Sizing the delay cells again on
-  the routed tile (445 smaller at a 10 ps margin) stops in its detailed
-  route on DRT-1231. Not yet taken: it needs a slice detailed route on
-  its views and full sign-off runs.
+- Trial H (runs/tile_hold_cells.rst), now the flow's default
+  (`TILE_HOLD_CELLS=behind`; given empty, the flow keeps tile route 4's
+  delay cells): the tile's hold delay cells behind its input buffers, sized
+  down at the clock tree stage and again at global route (581 smaller).
+  Its tile gives SIGNOFF PASS (setup +14.5 ps, hold +4.8 ps) and its
+  Liberty views ask a median 25 ps less setup of the slice at the
+  configuration and window pins. Sizing the cells on the routed tile
+  instead stopped its detailed route on DRT-1231 and was taken out.
 - The Liberty views differ from flat timing by more than the 10 ps or 3%
   tolerance on 42 of 100 boundary figures (second release run; 52 on slice
   route 2): the views' setup and hold arcs carry no OCV derate, their
