@@ -95,7 +95,18 @@ pending list of 587a6b6):
   at 547.207, 53.0 um, which the detailed route's own check had left at 0
   violations. The swaps move no wire, so they come from the detailed
   route;
-- the DRC deck was still running when this record was written.
+- DRC deck (3,314 s, 498 of 2,486 windows): 2 M4.S.2 spacing markers at
+  547.19 and 547.23, 53.00 um, the point of the routing misses;
+- levels: fails, because the tile's GDS was judged by a sign-off run in
+  another folder, not by one under this run's build folder (an artefact of
+  the hand-built trial);
+- record: fails against ``runs/signoff.csv`` on setup (expected) and on
+  power, 77.8 mW against the recorded 373.89 mW; the cause of the power
+  difference was not looked into (the tile's power in the slice's figure is
+  what its Liberty view states).
+
+Verdict: SIGNOFF FAIL, 23 passed; failed routing, drc, slack, levels,
+record; open electrical.
 
 Flat timing
 -----------
@@ -158,7 +169,9 @@ What is left
   the ECO stage needs the shift mode and the sign-off's view of the input
   port paths.
 - Slew: 833 pins; the routed repair as it stands costs setup.
-- Routing: 4 end-of-line spacing misses at one point.
+- Routing and DRC: 4 end-of-line spacing misses and 2 M4 spacing markers at
+  one point.
+- The power figure's drop from 373.89 to 77.8 mW, not yet explained.
 - Flat timing: -56.8 ps on the window of lane 0.
 - The whole of this is to be rebuilt by ``make signoff`` from the flow of
   this commit, which places and routes the slice on the new tile's views

@@ -117,9 +117,9 @@ Open, each with its figure and cause in `signoff/pending` or the run records:
   The other five runs pass on slice route 8 (worst hold +6.3 ps at FF).
 - Slice routing on slice route 8: sign-off's routing check finds 4 M4
   end-of-line spacing misses between two nets at one point (547.2, 53.0
-  um), which the router's own check did not report; release 1.0 passes.
-  The DRC deck on slice route 8 was still running when these figures were
-  written.
+  um), which the router's own check did not report, and the DRC deck 2 M4
+  spacing markers there; release 1.0 passes both. Its power figure reads
+  77.8 mW against the recorded 373.89 mW, not yet explained.
 - Trial E (runs/tile_config_pins.rst): the tile's configuration pins packed
   at the south end of its west edge, next to the strip, gained 18 ps on the
   configuration at the slice's global route; not yet routed.
