@@ -390,3 +390,13 @@ fill. The record of each run is linked in the first column.
      - 0 (router, both levels); DRC deck passed (both levels)
      - 20,703 (slice, placed cells in sign-off)
      - 4,664.2 (slice)
+   * - `Release, seventh try <release_try7.rst>`_
+     - tile and slice
+     - make signoff SIGNOFF_FLAGS=--release from a fresh clone of 19bdd0e (slice route 8's settings), run once end to end; tile SIGNOFF PASS; slice SIGNOFF FAIL on setup, hold, slew and port skew; the ECO stage of the next commit, by hand on this slice and on slice route 8's (trials W and U)
+     - slice -24.7 (SS, sign-off with --release); trial W -20.3, trial U +6.7; flat -74.4
+     - slice -78.8 (sign-off)
+     - slice -3.2 (FF); trial W -2.85, trial U +0.23
+     - 0 (slice)
+     - 0 (router, both levels); DRC deck passed (both levels)
+     - 20,690 (slice own, ECO stage)
+     - 4,634.6 (slice)

@@ -80,14 +80,20 @@ puts $channel "eco: $hold_swaps threshold swaps for hold"
 close $channel
 puts "eco: $hold_swaps threshold swaps for hold"
 
-# Repair the hold that the data path swaps left by the capture clock
+# Move the capture clock where the data path swaps were not enough
 # Where no cell of a data path has a slower flavour left, as on the input port paths whose
 # HB4 buffers are already RVT (in_data[542] missed by 0.28 ps at FF in sign-off on slice
-# route 6), the leaf clock buffer of the capturing register is swapped towards a faster
-# flavour, so that the register is clocked earlier. The swap moves every register on that
-# leaf: it is kept only where the endpoint gains, setup into the leaf's registers stays at
-# the margin or above (or no worse than before), and hold of the paths that they launch
-# stays at the target or above (or no worse than before).
+# route 6), a clock buffer that clocks the capturing register is swapped towards a faster
+# flavour, so that the register is clocked earlier. Where no cell of a failing setup path
+# has a faster flavour left, as on the pass-through's input port paths behind their BUFx2
+# input buffers (pt_in_data[357] at -2.2 ps on slice route 8), the capture clock buffer is
+# swapped towards a slower flavour, so that the register is clocked later. The leaf buffer
+# is tried first; where it has no flavour left that way, the buffers above it, up to three
+# levels, and never a trunk or balance buffer of the planned tree. The swap moves every
+# register under that buffer: it is kept only where the endpoint gains, the slack of the
+# other kind into those registers stays at its margin or above (or no worse than before),
+# and the slack of the same kind on the paths that they launch stays at the target or
+# above (or no worse than before).
 proc eco_leaf_slack {registers side kind} {
   set worst 1e30
   foreach inst $registers {
@@ -105,12 +111,81 @@ proc eco_leaf_slack {registers side kind} {
   }
   return $worst
 }
-proc eco_hold_clock {target margin} {
+# The registers under a clock buffer, through the buffers below it, or nothing where the
+# buffer also clocks a tile or anything else than a register of the slice's own or a dummy
+# load of the clock tree
+proc eco_clock_registers {buffer} {
+  set registers {}
+  set output [get_pins -quiet -of_objects $buffer -filter "direction == output"]
+  if {[llength $output] != 1} {
+    return {}
+  }
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    set inst [$pin instance]
+    set ref [get_property $inst ref_name]
+    if {[string match *DF* $ref]} {
+      lappend registers $inst
+    } elseif {[string match clkload* [get_full_name $inst]]} {
+      # A dummy load that the clock tree stage added to balance the leaves
+      continue
+    } elseif {[string match BUF* $ref]} {
+      set below [eco_clock_registers $inst]
+      if {[llength $below] == 0} {
+        return {}
+      }
+      lappend registers {*}$below
+    } else {
+      puts "eco: clock buffer [get_full_name $buffer] also clocks [get_full_name $pin] ($ref)"
+      return {}
+    }
+  }
+  return $registers
+}
+# The clock buffer of a register that has a flavour left in a direction: the leaf, or one
+# of up to three buffers above it
+proc eco_clock_buffer {register direction} {
+  set clock_pins [get_pins -quiet -of_objects $register -filter "is_clock == 1"]
+  if {[llength $clock_pins] != 1} {
+    return ""
+  }
+  set net [get_nets -of_objects $clock_pins]
+  for {set level 0} {$level < 4} {incr level} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return ""
+    }
+    set buffer [$driver instance]
+    set ref [get_property $buffer ref_name]
+    set name [get_full_name $buffer]
+    if {![string match BUF* $ref] || [string match clock_trunk* $name] || [string match clock_balance* $name]} {
+      return ""
+    }
+    if {[eco_flavour $ref $direction] ne ""} {
+      return $buffer
+    }
+    set input [get_pins -quiet -of_objects $buffer -filter "direction == input"]
+    if {[llength $input] != 1} {
+      return ""
+    }
+    set net [get_nets -of_objects $input]
+  }
+  return ""
+}
+proc eco_clock_swap {side target margin} {
+  if {$side eq "min"} {
+    set direction faster
+    set own slack_min
+    set other slack_max
+  } else {
+    set direction slower
+    set own slack_max
+    set other slack_min
+  }
   set swaps 0
   set tried {}
   # The endpoints are named first: a swap leaves the path ends of the search stale
   set endpoints {}
-  foreach path_end [find_timing_paths -path_delay min -slack_max $target -group_path_count 1000 \
+  foreach path_end [find_timing_paths -path_delay $side -slack_max $target -group_path_count 1000 \
       -endpoint_path_count 1] {
     lappend endpoints [get_full_name [get_property $path_end endpoint]]
   }
@@ -124,55 +199,73 @@ proc eco_hold_clock {target margin} {
     if {![string match *DF* [get_property $register ref_name]]} {
       continue
     }
-    set clock_pins [get_pins -quiet -of_objects $register -filter "is_clock == 1"]
-    if {[llength $clock_pins] != 1} {
+    set slack [get_property $end_pin $own]
+    if {$slack >= $target} {
       continue
     }
-    set leaf_net [get_nets -of_objects $clock_pins]
-    set driver [get_pins -quiet -of_objects $leaf_net -filter "direction == output"]
-    if {[llength $driver] != 1} {
+    set buffer [eco_clock_buffer $register $direction]
+    if {$buffer eq ""} {
+      puts "eco: no clock buffer to swap ($side) for $endpoint"
       continue
     }
-    set leaf [$driver instance]
-    set name [get_full_name $leaf]
-    set before [get_property $leaf ref_name]
-    set after [eco_flavour $before faster]
-    if {$name in $tried || ![string match BUF* $before] || $after eq ""} {
+    set name [get_full_name $buffer]
+    if {$name in $tried} {
       continue
     }
     lappend tried $name
-    set registers {}
-    foreach pin [get_pins -of_objects $leaf_net -filter "direction == input"] {
-      lappend registers [$pin instance]
+    set before [get_property $buffer ref_name]
+    set after [eco_flavour $before $direction]
+    set registers [eco_clock_registers $buffer]
+    if {[llength $registers] == 0} {
+      puts "eco: clock buffer $name ($side) clocks more than registers, left as it is"
+      continue
     }
-    # A leaf that clocks a register that the port budgets count from stays: moving that
+    # A buffer that clocks a register that the port budgets count from stays: moving that
     # register's clock would move every input and output budget in this session
     if {[llength [lmap inst $registers {expr {[get_full_name $inst] in $::eco_reference_cells ? $inst : [continue]}}]] > 0} {
       continue
     }
-    set slack [get_property $end_pin slack_min]
-    set setup_before [eco_leaf_slack $registers capture slack_max]
-    set hold_before [eco_leaf_slack $registers launch slack_min]
-    replace_cell $leaf [lindex [get_lib_cells */$after] 0]
-    set gained [get_property $end_pin slack_min]
-    set setup_after [eco_leaf_slack $registers capture slack_max]
-    set hold_after [eco_leaf_slack $registers launch slack_min]
-    if {$gained > $slack && $setup_after >= min($setup_before, $margin)
-        && $hold_after >= min($hold_before, $target)} {
-      puts "eco: clock leaf $name $before -> $after, [llength $registers] registers,\
+    set other_before [eco_leaf_slack $registers capture $other]
+    set own_before [eco_leaf_slack $registers launch $own]
+    replace_cell $buffer [lindex [get_lib_cells */$after] 0]
+    set gained [get_property $end_pin $own]
+    set other_after [eco_leaf_slack $registers capture $other]
+    set own_after [eco_leaf_slack $registers launch $own]
+    if {$gained > $slack && $other_after >= min($other_before, $margin)
+        && $own_after >= min($own_before, $target)} {
+      puts "eco: clock buffer $name $before -> $after ($side), [llength $registers] registers,\
         $endpoint [format %.1f $slack] -> [format %.1f $gained] ps"
       incr swaps
     } else {
-      replace_cell $leaf [lindex [get_lib_cells */$before] 0]
+      puts "eco: clock buffer $name ($side) refused, $endpoint [format %.1f $slack] -> [format %.1f $gained] ps,\
+        other side [format %.1f $other_before] -> [format %.1f $other_after], launch [format %.1f $own_before] -> [format %.1f $own_after] ps"
+      replace_cell $buffer [lindex [get_lib_cells */$before] 0]
     }
   }
   return $swaps
 }
-set clock_swaps [eco_hold_clock 6 10]
+# Rounds until one finds no swap: a leaf swapped in one round, and still short, has its
+# parent tried in the next. With a setup margin of 25 ps, the setup swaps' target, the leaf
+# swaps that took in_data[224] from -1.5 to -0.3 ps were refused and sign-off read -1.4 ps
+# in place of -0.04 ps on slice route 8, so the margin stays at 10 ps.
+set clock_swaps 0
+for {set round 1} {$round <= 3} {incr round} {
+  set swaps [eco_clock_swap min 6 10]
+  puts "eco: clock round $round, $swaps clock buffer swaps for hold"
+  incr clock_swaps $swaps
+  if {$swaps == 0} {
+    break
+  }
+}
 set channel [open $report a]
-puts $channel "eco: $clock_swaps clock leaf swaps for hold"
+puts $channel "eco: $clock_swaps clock buffer swaps for hold"
 close $channel
-puts "eco: $clock_swaps clock leaf swaps for hold"
+puts "eco: $clock_swaps clock buffer swaps for hold"
+set clock_swaps [eco_clock_swap max 25 6]
+set channel [open $report a]
+puts $channel "eco: $clock_swaps clock buffer swaps for setup"
+close $channel
+puts "eco: $clock_swaps clock buffer swaps for setup"
 
 # Insert delay cells where the swaps were not enough, and route them
 # Only the new cells move in legalization, so that every other wire stays,
@@ -266,3 +359,82 @@ report_checks -path_delay min -scenes slow -group_path_count 5 -endpoint_path_co
 report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -unique_paths_to_endpoint \
   -format summary >> $report
 puts "eco: report in $report"
+
+# Repair hold of the shift mode in a session of its own (flow/slice/eco_shift.tcl)
+# That session swaps the cells that feed scan inputs alone. Where a scan input still misses,
+# as scan_in[32] into in_data_q[8]/SI behind an RVT HB3 cell (-0.6 ps at FF in sign-off
+# with its BUFx2 input buffer swapped to RVT), this session makes the same swaps, tries an
+# earlier clock for the register as eco_clock_swap does, judged on the functional mode alone
+# since the shift mode's gain cannot be timed here, writes the database again, and the shift
+# session runs once more. Where the delay cell insertion above ran, its new nets have no
+# extracted parasitics and the shift mode pass is left out, as the report says.
+proc eco_shift_session {} {
+  exec openroad -exit -no_init -threads $::env(THREADS) \
+    [file join [file dirname [info script]] eco_shift.tcl] >> $::build/logs/5_2_eco_shift.log 2>@ stderr
+}
+proc eco_clock_earlier {registers target margin} {
+  set swaps 0
+  set tried {}
+  foreach name $registers {
+    set register [get_cells $name]
+    set buffer [eco_clock_buffer $register faster]
+    if {$buffer eq "" || [get_full_name $buffer] in $tried} {
+      continue
+    }
+    set buffer_name [get_full_name $buffer]
+    lappend tried $buffer_name
+    set under [eco_clock_registers $buffer]
+    if {[llength $under] == 0 || [llength [lmap inst $under {expr {[get_full_name $inst] in $::eco_reference_cells ? $inst : [continue]}}]] > 0} {
+      continue
+    }
+    set before [get_property $buffer ref_name]
+    set after [eco_flavour $before faster]
+    set setup_before [eco_leaf_slack $under capture slack_max]
+    set hold_before [eco_leaf_slack $under launch slack_min]
+    replace_cell $buffer [lindex [get_lib_cells */$after] 0]
+    set setup_after [eco_leaf_slack $under capture slack_max]
+    set hold_after [eco_leaf_slack $under launch slack_min]
+    if {$setup_after >= min($setup_before, $margin) && $hold_after >= min($hold_before, $target)} {
+      puts "eco: clock buffer $buffer_name $before -> $after for the scan input of $name, [llength $under] registers"
+      incr swaps
+    } else {
+      replace_cell $buffer [lindex [get_lib_cells */$before] 0]
+    }
+  }
+  return $swaps
+}
+if {[info exists ::env(SLICE_ECO_INSERT)] && $::env(SLICE_ECO_INSERT) == 1} {
+  set channel [open $report a]
+  puts $channel "eco: the shift mode pass is left out after the delay cell insertion"
+  close $channel
+} else {
+  file delete $build/logs/5_2_eco_shift.log
+  eco_shift_session
+  set shift_swaps 0
+  set channel [open $build/eco_shift_swaps.txt]
+  foreach line [split [string trim [read $channel]] \n] {
+    if {$line eq ""} continue
+    lassign $line name master
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+    incr shift_swaps
+  }
+  close $channel
+  set registers {}
+  set channel [open $build/eco_shift_registers.txt]
+  foreach line [split [string trim [read $channel]] \n] {
+    if {$line eq ""} continue
+    lappend registers [lindex $line 0]
+  }
+  close $channel
+  set clock_swaps [eco_clock_earlier $registers 6 10]
+  set channel [open $report a]
+  puts $channel "eco: the shift mode session made $shift_swaps swaps and left [llength $registers] registers with a hold endpoint\
+    under 6 ps in the shift mode; $clock_swaps clock buffer swaps for them"
+  close $channel
+  puts "eco: the shift mode session made $shift_swaps swaps and left [llength $registers] registers with a hold endpoint\
+    under 6 ps in the shift mode; $clock_swaps clock buffer swaps for them"
+  if {$clock_swaps > 0} {
+    write_db $::env(STAGE_ODB)
+    eco_shift_session
+  }
+}

@@ -113,7 +113,8 @@ slice-route: slice-global-route
 # Repair the last hold misses by threshold swaps on the extracted layout
 slice-eco: slice-route
 	$(call slice_stage,$(SLICE_BUILD)/5_2_eco.odb,$(SLICE_FLOW)/eco.tcl,$(SLICE_BUILD)/5_2_route.odb,$(SLICE_LATE) \
-	  $(SLICE_FLOW)/extract.tcl $(SLICE_PROJECT)/flow/common/eco.tcl $(SLICE_PROJECT)/constraints/cdeq_slice_func.sdc)
+	  $(SLICE_FLOW)/extract.tcl $(SLICE_FLOW)/eco_shift.tcl $(SLICE_PROJECT)/flow/common/eco.tcl \
+	  $(SLICE_PROJECT)/constraints/cdeq_slice_func.sdc $(SLICE_PROJECT)/constraints/cdeq_slice_shift.sdc)
 
 # Rename the nets that share a cell's name, for the sign-off netlist
 slice-names: slice-eco

@@ -13,7 +13,7 @@ copies of a hardened lane tile (`cdeq_tile`) do the arithmetic.
 
 ![Routed tile](runs/tile_route4.png)
 
-![Slice route 8, final database](runs/slice_route8.png)
+![Slice of the seventh release run](runs/release_try7.png)
 
 The design is not signed off. The RTL is frozen at commit 497caf4. The tile
 is signed off: its full sign-off run gives SIGNOFF PASS (tile route 4,
@@ -23,12 +23,17 @@ gives SIGNOFF PASS, runs/tile_hold_cells.rst). The slice is routed to GDS
 on the routed tile's views. Release 1.0 (`v1.0`, 4e0262f, sixth release
 run) misses setup at SS by 42.1 ps on 103 endpoints and the slew limit on
 809 pins; hold, routing, DRC, LVS, equivalence and IR drop pass (see
-Release). Slice route 8 (runs/slice_route8.rst), a trial assembled from
-stages run by hand in separate folders on the new tile's views (the record
-says which stage ran where and with which settings), brings setup at SS to -2.2 ps on one endpoint, with hold missing by 0.04 ps
-at FF in func and 3.6 ps at FF in shift, 833 pins over the slew limit, and
-flat timing at -56.8 ps (was -172.5 ps); it has not been rebuilt by `make
-signoff`. Each open item is in `signoff/pending` with its cause.
+Release). The seventh release run (runs/release_try7.rst, `make signoff`
+from a fresh clone of 19bdd0e, slice route 8's settings rebuilt from the
+RTL) gives the tile SIGNOFF PASS and the slice SIGNOFF FAIL: setup at SS
+-24.7 ps on 8 endpoints, hold at FF -3.2 ps on 8 input port paths, 957
+pins over the slew limit and a core_clk port skew of 57.5 ps against
+44.45 ps; routing, DRC, LVS, equivalence, IR and power pass; flat timing
+-74.4 ps. The ECO stage of this commit (clock buffer swaps above the leaf
+and for setup, a shift mode pass) closes setup (+6.7 ps) and hold
+(+0.23 ps) on slice route 8's routed slice and narrows them to -20.3 ps and
+-2.85 ps on the seventh run's, in sign-off runs with `--only`; it has not
+yet run inside `make signoff`. Each open item is in `signoff/pending` with its cause.
 
 ## Targets and results
 
@@ -47,10 +52,10 @@ figure at cea1ae2 for the clock leaf swaps.
 | --- | --- | --- | --- |
 | Core clock, setup at SS, tile | 889 ps, slack >= 0 | +14.5 ps with the delay cells behind the input buffers (sign-off, SIGNOFF PASS); tile route 4: +12.0 ps | flow of b24a700 with `TILE_HOLD_CELLS=behind`, now the default (runs/tile_hold_cells.rst); tile route 4, 416cd37 |
 | Hold at SS and FF, tile | >= 0 | +4.8 ps at FF with the delay cells behind the input buffers; tile route 4: +6.4 ps at FF, the worst corner (sign-off) | as above |
-| Core clock, setup at SS, slice | 889 ps, slack >= 0 | -2.2 ps on 1 endpoint (`pt_in_data[357]` to the first pass-through stage; sign-off, trial assembled by hand); release 1.0: -42.1 ps on 103 (configuration and window pins of the tiles) | slice route 8, ECO swaps aimed at 25 ps, flow of this commit (runs/slice_route8.rst); sixth release run, 4e0262f |
-| Hold, slice | >= 0 | slice route 8: -0.04 ps at FF in func (`in_data[224]`), -3.6 ps at FF in shift (`scan_in[32]` to `in_data_q[8]/SI`); release 1.0: +0.69 ps at FF (`in_data_q[542]`), both modes, after 36 clock leaf swaps | slice route 8 (runs/slice_route8.rst); fifth and sixth release runs at cea1ae2 and 4e0262f (runs/release_try5.rst, runs/release_try6.rst) |
-| Slew, slice | <= 320 ps | slice route 8: 833 pins over at SS in func (worst 449.5 ps at `g_lane[0].u_tile/win_data[441]`); release 1.0: 809 (worst 483.5 ps) | slice route 8; sixth release run, 4e0262f |
-| Flat timing, slice with 16 tiles | slack >= 0 | slice route 8: func setup -56.8 ps into the tiles at SS (window into `g_lane[0]`), the other five runs pass, worst hold +6.3 ps at FF; release 1.0: -172.5 ps (configuration into `g_lane[14].u_tile/act_coef_q[91]`); both levels routed and extracted | slice route 8 with the tile of `TILE_HOLD_CELLS=behind` (runs/slice_route8.rst); sixth release run, 4e0262f |
+| Core clock, setup at SS, slice | 889 ps, slack >= 0 | seventh release run: -24.7 ps on 8 endpoints (`in_valid_q` to `g_lane[1].u_tile/win_valid`); ECO stage of this commit on that routed slice: -20.3 ps on 4, and on slice route 8's: +6.7 ps (sign-off with `--only`); slice route 8 before: -2.2 ps on 1 endpoint (`pt_in_data[357]` to the first pass-through stage; sign-off, trial assembled by hand); release 1.0: -42.1 ps on 103 (configuration and window pins of the tiles) | seventh release run, 19bdd0e, and trials U and W (runs/release_try7.rst); slice route 8 (runs/slice_route8.rst); sixth release run, 4e0262f |
+| Hold, slice | >= 0 | seventh release run: -3.2 ps at FF on 8 input port paths (`in_data[199]`); ECO stage of this commit: -2.85 ps on 3 on that slice, +0.23 ps in both modes on slice route 8's; slice route 8 before: -0.04 ps at FF in func (`in_data[224]`), -3.6 ps at FF in shift (`scan_in[32]` to `in_data_q[8]/SI`); release 1.0: +0.69 ps at FF (`in_data_q[542]`), both modes, after 36 clock leaf swaps | seventh release run and trials U and W (runs/release_try7.rst); slice route 8 (runs/slice_route8.rst); fifth and sixth release runs at cea1ae2 and 4e0262f (runs/release_try5.rst, runs/release_try6.rst) |
+| Slew, slice | <= 320 ps | seventh release run: 957 pins over at SS in func (worst 463.7 ps at `g_lane[1].u_tile/win_data[527]`); slice route 8: 833 pins over at SS in func (worst 449.5 ps at `g_lane[0].u_tile/win_data[441]`); release 1.0: 809 (worst 483.5 ps) | seventh release run, 19bdd0e; slice route 8; sixth release run, 4e0262f |
+| Flat timing, slice with 16 tiles | slack >= 0 | seventh release run: func setup -74.4 ps at SS (`in_valid_q` into `g_lane[1]`), the other five runs pass; slice route 8: func setup -56.8 ps into the tiles at SS (window into `g_lane[0]`), the other five runs pass, worst hold +6.3 ps at FF; release 1.0: -172.5 ps (configuration into `g_lane[14].u_tile/act_coef_q[91]`); both levels routed and extracted | seventh release run, 19bdd0e (runs/release_try7.rst); slice route 8 with the tile of `TILE_HOLD_CELLS=behind` (runs/slice_route8.rst); sixth release run, 4e0262f |
 | Throughput | 16 samples per cycle | 16.000 (slice bench, workload) | slice bench, 8f45b50 |
 | Latency | constant, <= 11 cycles | 11 (slice bench, workload) | slice bench, 8f45b50 |
 | Bit-exact against the model | every word | all workload, limits, random and swap vectors match | both benches, 8f45b50 |
@@ -87,39 +92,30 @@ and LVS checks pass (third release run). Design review rows 9, 12, 14, 17,
 
 Open, each with its figure and cause in `signoff/pending` or the run records:
 
-- Slice setup at SS. Release 1.0 (sixth release run): -42.1 ps on 103
-  endpoints, configuration and window pins of the tiles; the ECO stage's
-  swaps took it from -116.2 ps, and what is left is in the strip's wires
-  (four repeater spans from the middle of the strip to the outer tiles).
-  Copies of the active bank at the quarter points closed the configuration
-  at global route but cost the window 277 ps (runs/slice_route7.rst, not
-  taken). Slice route 8 (runs/slice_route8.rst), on the views of the tile
-  with its delay cells behind the input buffers, with 50 congestion
-  iterations at global route and the ECO stage's swaps aimed at 25 ps:
-  -2.2 ps on one endpoint, an input port path of the pass-through. Built
-  by hand from stages in separate folders; the flow of this commit has
-  these settings, and a `make signoff` rebuild has not been run on it.
-- Slice hold on slice route 8: -0.04 ps at FF in func on `in_data[224]`,
-  and -3.6 ps at FF in shift on `scan_in[32]` to `in_data_q[8]/SI`. The ECO
-  stage times the input port paths about 10 ps worse than sign-off and
-  does not time the shift mode. Release 1.0 passes hold (+0.69 ps).
-- Slice slew: 833 pins over 320 ps at SS on slice route 8 (809 in release
-  1.0), on the strip's long wires and the window pins of the outer tiles.
-  The routed repair (`flow/slice/eco_route.tcl`, by hand on slice route 8)
-  took it to 491 pins with 515 buffers and a clean incremental route, but
-  put BUFx3 cells behind the configuration repeaters and cost 200 ps of
-  setup; not taken.
+- Slice setup at SS: -24.7 ps on 8 endpoints in the seventh release run
+  (window valid and data pins of lanes 0 and 1 and the strip's spans to
+  them); -42.1 ps on 103 in release 1.0. The ECO stage of this commit takes
+  that routed slice to -20.3 ps on 4 and slice route 8's (a hand-built
+  trial) to +6.7 ps (runs/release_try7.rst). Copies of the active bank at
+  the quarter points closed the configuration at global route but cost the
+  window 277 ps (runs/slice_route7.rst, not taken).
+- Slice hold: -3.2 ps at FF on 8 input port paths in the seventh release
+  run, whose HB4 cells are RVT already; -2.85 ps on 3 with the ECO stage of
+  this commit, which closes hold in both modes on slice route 8's slice.
+- Slice core_clk port skew: 57.5 ps against 44.45 ps in the seventh
+  release run (53.4 ps with this commit's ECO stage); slice route 8 and
+  release 1.0 pass it; not yet analysed.
+- Slice slew: 957 pins over 320 ps at SS in the seventh release run (833 on
+  slice route 8, 809 in release 1.0), on the strip's long wires and the
+  window pins of the outer tiles. The routed repair (`flow/slice/eco_route.tcl`,
+  by hand on slice route 8) took it to 491 pins with 515 buffers and a clean
+  incremental route, but put BUFx3 cells behind the configuration repeaters
+  and cost 200 ps of setup; not taken. Its form with strong buffers alone is
+  not yet run.
 - Flat timing of the routed slice with its tiles: func setup at SS
-  -56.8 ps on slice route 8 (a window path into `g_lane[0]`, whose last
-  span reaches the tile pin with 450 ps of slew), against -172.5 ps in
-  release 1.0 (a configuration path, through the tile's HB4 cell at the
-  pin and an active bank clocked 65.6 ps after the capturing register).
-  The other five runs pass on slice route 8 (worst hold +6.3 ps at FF).
-- Slice routing on slice route 8: sign-off's routing check finds 4 M4
-  end-of-line spacing misses between two nets at one point (547.2, 53.0
-  um), which the router's own check did not report, and the DRC deck 2 M4
-  spacing markers there; release 1.0 passes both. Its power figure reads
-  77.8 mW against the recorded 373.89 mW, not yet explained.
+  -74.4 ps in the seventh release run (`in_valid_q` into `g_lane[1]`),
+  -56.8 ps on slice route 8, -172.5 ps in release 1.0; the other five runs
+  pass in each.
 - Trial E (runs/tile_config_pins.rst): the tile's configuration pins packed
   at the south end of its west edge, next to the strip, gained 18 ps on the
   configuration at the slice's global route; not yet routed.
@@ -134,8 +130,8 @@ Open, each with its figure and cause in `signoff/pending` or the run records:
   configuration and window pins. Sizing the cells on the routed tile
   instead stopped its detailed route on DRT-1231 and was taken out.
 - The Liberty views differ from flat timing by more than the 10 ps or 3%
-  tolerance on 42 of 100 boundary figures (second release run; 52 on slice
-  route 2): the views' setup and hold arcs carry no OCV derate, their
+  tolerance on 35 of 100 boundary figures (seventh release run; 42 in the
+  second, 52 on slice route 2): the views' setup and hold arcs carry no OCV derate, their
   earliest arrivals are their latest, and the tile's constraints ignore the
   slews that the slice gives its pins.
 - Reach: the model at 6 clusters misses the reference paper's pre-FEC BER of
@@ -165,7 +161,9 @@ listed miss); `make signoff` ended with exit code
 2 after 20,390 s (5 h 40 min), no step stopped. What remains for a signed-off release:
 the slice's setup and slew and flat timing (see Closed and open and
 `signoff/pending`). Earlier tries: runs/release_try1.rst to
-runs/release_try5.rst.
+runs/release_try5.rst. The seventh release run (runs/release_try7.rst, 19bdd0e, the
+flow of slice route 8) gave the tile SIGNOFF PASS and the slice SIGNOFF FAIL
+on setup, hold, slew and port skew, all on the pending list; it is not tagged.
 
 ## Using it
 
