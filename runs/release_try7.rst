@@ -129,6 +129,13 @@ modes in sign-off; on this run's slice it narrows both and leaves the
 window and valid paths of lanes 0 and 1, the same pins as the slew and
 flat timing misses.
 
+Trial X: the names stage on this run's routed slice before the ECO stage,
+then ``signoff run signoff/cdeq_slice.toml --only lock,design,clocks``:
+core_clk port skew at SS 56.7 ps, 51 of 2,049 port registers over
+(``in_data_q[154]`` at 689.7 ps against a mean of 633.0 ps). The spread is
+this build's clock tree's; the ECO stage's swaps narrow it (57.5 ps with
+19bdd0e's, 53.4 ps with this commit's).
+
 The routed repair with strong buffers alone (``flow/slice/eco_route.tcl``
 with BUFx2 to BUFx6f barred during repair) was written in trial U's folder
 and not run: the slot for its 30 GB detailed route was taken by this run's.
