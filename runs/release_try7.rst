@@ -37,7 +37,7 @@ slice ECO, names, GDS              12:57:57
 slice sign-off (``--release``,     13:49:25    52 min (DRC 2,822 s)
 eight jobs) beside the early
 checks
-late checks (tables, flat timing,  see below
+late checks (tables, flat timing,  15:05:34  1 h 16 min
 clock report, checks-test)
 =================================  ==========  ==========================
 
@@ -149,3 +149,21 @@ Late checks and the end
   enable of the clock gate of ``g_tap[14]``); func at FF passes (setup
   +93.1 ps, hold +6.3 ps); shift and ``scan_en`` at SS and FF pass; 0
   registers without a clock.
+- Tables: 10 stages and 0 duplicated registers written. The slice's
+  duplication stage copied nothing in this build: its worst register slack
+  at placement was 108.2 ps, over the stage's 100 ps margin (the sixth run,
+  on the older tile views, copied 5 registers at a worst 71.3 ps), so the
+  duplication table of the hand-off is empty for this build.
+- Clock report: passed at SS and FF.
+- Bad-input tests (``checks-test``): scan shift 8 of 8, four-state 5 of 5,
+  clock report 6 of 6, block figures 6 of 6, hand-off LEF 12 of 12, tile
+  view 4 of 4, Liberty 4 of 4, document tables all, supply sources 4 of 4
+  passed; flat timing 13 of 14, ``signed_off_levels`` failing while the
+  slice misses setup (the listed miss).
+
+``make signoff`` ran once, end to end, and ended at 15:05:34 with exit code
+2 after 20,383 s (5 h 40 min). The steps that failed are the slice's
+sign-off (SIGNOFF FAIL), ``handoff-check`` (the Liberty check),
+``flat-timing`` and ``checks-test`` (its listed miss); each is on the
+pending list or the list of misses. No step was stopped. The run is not
+tagged; ``v1.0`` stays at 4e0262f.

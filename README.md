@@ -164,7 +164,10 @@ the slice's setup and slew and flat timing (see Closed and open and
 `signoff/pending`). Earlier tries: runs/release_try1.rst to
 runs/release_try5.rst. The seventh release run (runs/release_try7.rst, 19bdd0e, the
 flow of slice route 8) gave the tile SIGNOFF PASS and the slice SIGNOFF FAIL
-on setup, hold, slew and port skew, all on the pending list; it is not tagged.
+on setup, hold, slew and port skew, all on the pending list, and ended
+with exit code 2 after 20,383 s; its duplication stage copied no register
+(worst register slack 108.2 ps over the 100 ps margin), so that build's
+duplication table is empty. It is not tagged.
 
 ## Using it
 
