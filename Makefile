@@ -119,8 +119,9 @@ flat-timing-estimated:
 # Full sign-off of both levels, then the project's own checks
 # The tile's sign-off runs in the background beside the slice's flow, once the tile is
 # built, and the checks that read no sign-off folder run beside the slice's sign-off;
-# each background log is printed when it ends. Every step runs even when an earlier one
-# fails, and the target fails if any did.
+# each background log is printed when it ends. The late checks run alone, four sta sessions
+# at a time (about 6 GB each). Every step runs even when an earlier one fails, and the target
+# fails if any did.
 SIGNOFF_EARLY_CHECKS = power-sources-check handoff-check floorplan-check scan-shift four-state four-state-netlist block-figures handoff-test
 SIGNOFF_LATE_CHECKS = handoff-doc flat-timing clock-report checks-test
 
@@ -133,7 +134,7 @@ signoff:
 	( $(MAKE) --no-print-directory signoff-checks CHECK_TARGETS="$(SIGNOFF_EARLY_CHECKS)" > $(SIGNOFF_OUT)/checks_early.log 2>&1 ) & checks_pid=$$!; \
 	signoff run signoff/cdeq_slice.toml $(SIGNOFF_FLAGS) -j 8 --out $(SIGNOFF_OUT)/slice || status=1; \
 	wait $$checks_pid || status=1; cat $(SIGNOFF_OUT)/checks_early.log; \
-	$(MAKE) --no-print-directory signoff-checks CHECK_TARGETS="$(SIGNOFF_LATE_CHECKS)" || status=1; \
+	$(MAKE) --no-print-directory signoff-checks CHECK_TARGETS="$(SIGNOFF_LATE_CHECKS)" CHECKS_STA_JOBS=4 || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: some steps failed, see above"; fi; \
 	exit $$status
 

@@ -111,16 +111,22 @@ if {![info exists ::scan_en_held] || !$::scan_en_held} {
     set_false_path -setup -to [get_ports $core_scan_out]
 }
 
-# Asynchronous resets
-# Each reset is referenced to its own clock only so that OpenSTA times the bound below, which
-# replaces the single-cycle check.
-set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+# Core reset, south, on core_clk
+# The chip releases the core_rst_n of every slice from one core_clk edge, so that all slices
+# leave reset on the same edge. The port is timed as a core_clk input to the first stage of
+# the core reset synchronizer, setup and hold.
+set_input_delay {*}$core_outside -max 600 [get_ports core_rst_n]
+set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+
+# Configuration reset, asynchronous
+# The port is referenced to cfg_clk only so that OpenSTA times the bound below, which replaces
+# the single-cycle check.
 set_input_delay {*}$cfg_outside 0 [get_ports cfg_rst_n]
-# Each reset port feeds only its own two-stage reset synchronizer, so it needs only to arrive
-# within one cfg_clk period.
-set_max_delay 4000 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
-# The reset synchronizers take the asynchronous ports, so no hold relation applies.
-set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
+# The port feeds only its own two-stage reset synchronizer, so it needs only to arrive within
+# one cfg_clk period.
+set_max_delay 4000 -ignore_clock_latency -from [get_ports cfg_rst_n]
+# The synchronizer's first stage samples the asynchronous port, so no hold relation applies.
+set_false_path -hold -from [get_ports cfg_rst_n]
 
 # Swap request, cfg_clk to core_clk
 # swap_req is a level held until its acknowledge returns and passes a two-stage synchronizer,
@@ -144,8 +150,8 @@ set_max_delay 4000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pi
 set_false_path -hold -from [get_clocks core_clk] -to [get_pins {u_reg_port.u_reset_flag_sync.stage1_q*/D}]
 
 # Core reset flag echo, cfg_clk to core_clk
-# The synchronized flag is a level held until the core clears its flag and passes a two-stage
-# synchronizer, so its path needs only to arrive within one cfg_clk period.
+# The held copy of the synchronized flag is a level held until the core clears its flag and
+# passes a two-stage synchronizer, so its path needs only to arrive within one cfg_clk period.
 set_max_delay 4000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_pins {u_config.u_reset_flag_sync.stage1_q*/D}]
 # The synchronizer's first stage samples the echo asynchronously, so no hold relation applies.
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_pins {u_config.u_reset_flag_sync.stage1_q*/D}]

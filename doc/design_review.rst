@@ -59,8 +59,10 @@ or sign-off run that has not been made yet is marked as such.
      - medium
      - Each port is closed while the logic behind it is in reset, and the
        specification gives the exact last and first accepting edges. The chip
-       releases every slice's core reset on one edge. The synchronizers now
-       also assert on a clock edge (row 10).
+       releases every slice's core reset on one edge, and the slice times
+       ``core_rst_n`` as a ``core_clk`` input, setup and hold, to its core
+       reset synchronizer. The synchronizers now also assert on a clock edge
+       (row 10).
      - slice ``test=core_reset`` and ``test=cfg_reset``; the power-up order
        and the first edges after it in slice ``test=power_up``, which opens
        ``test=held_swap_cfg_reset``, ``test=swap_after_cfg_reset`` and
@@ -138,12 +140,15 @@ or sign-off run that has not been made yet is marked as such.
        lost the same way.
      - high
      - Fixed as built. A core flag set by the reset is held until the cfg
-       side has seen it, also across a cfg reset. ``CORE_RESET_SEEN`` reads
-       the sticky bit OR the synchronized flag, so the first read after a cfg
-       reset already reports it.
+       side has seen it, also across a cfg reset: the echo to the core comes
+       from a flop one edge behind the cfg synchronizer, which the cfg reset
+       clears with it. ``CORE_RESET_SEEN`` reads the sticky bit OR the
+       synchronized flag, so the first read after a cfg reset already reports
+       it.
      - slice ``test=reset_flag`` (a three-cycle core reset between two
        ``cfg_clk`` edges, a core reset inside a cfg reset read at *r* + 4,
-       write-one-to-clear during a long core reset) and ``test=regport``
+       eight short core resets that start 0.10 to 1.15 ns after ``cfg_rst_n``
+       falls read at *r* + 4, write-one-to-clear during a long core reset) and ``test=regport``
        (``CORE_RESET_SEEN`` at the first access after power-up)
    * - 12
      - A cfg reset clears the shadow bank while the core copies it after a swap

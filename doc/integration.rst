@@ -103,8 +103,13 @@ port's clock at the slice's registers, and every minimum delay is 0. In
      - ``reg_ack``, ``reg_rdata``
      - ``cfg_clk``
      - output delay 1.6 ns
-   * - south, west
-     - ``core_rst_n``, ``cfg_rst_n``
+   * - south
+     - ``core_rst_n``
+     - ``core_clk``
+     - input delay 600 ps, hold checked, to the core reset synchronizer's
+       first stage
+   * - west
+     - ``cfg_rst_n``
      - none
      - at most 4.0 ns from the port to its synchronizer, no hold check
    * - west
@@ -167,9 +172,12 @@ pass-through, whose budgets above are the interface.
 Reset
 -----
 
-Both resets are asynchronous at the ports, active low, and each is
-synchronized inside the slice in its own clock domain, so that it asserts and
-releases on an edge of its own clock. Every register that the reset clears
+Both resets are active low, and each is synchronized inside the slice in its
+own clock domain, so that it asserts and releases on an edge of its own clock.
+``cfg_rst_n`` is asynchronous at its port. ``core_rst_n`` is a ``core_clk``
+input with the budget of the table above, timed with setup and hold to the
+first stage of the core reset synchronizer, and the slice's Liberty views
+carry its setup and hold arcs. Every register that the reset clears
 takes its reset value from the second edge after the port is sampled low, and
 runs again from the second edge after it is sampled high (specification,
 section "Resets").
@@ -182,10 +190,10 @@ Drive the resets as follows:
   ``core_rst_n`` low until ``cfg_rst_n`` has been low for three full
   ``cfg_clk`` cycles, counted from the first ``cfg_clk`` edge that samples it
   low. You may release ``cfg_rst_n`` before or after ``core_rst_n``.
-* Release the ``core_rst_n`` of all eight slices from one ``core_clk`` edge,
-  and time that release as a ``core_clk`` path to the first stage of every
-  slice's core reset synchronizer. Every slice then leaves reset on the same
-  edge *r*, accepts its first word at *r* + 2 and delivers it at *r* + 12.
+* Drive the ``core_rst_n`` of all eight slices from one ``core_clk``
+  register, and time it as a ``core_clk`` path within the budget of the port
+  table. Every slice then leaves reset on the same edge *r*, accepts its first
+  word at *r* + 2 and delivers it at *r* + 12.
 * Hold both resets inactive during scan shift.
 
 The power-up order is needed because the core's swap request synchronizer and
@@ -212,11 +220,13 @@ states, so a full sign-off run repeats it on both netlists.
 The bench test ``power_up_early`` breaks the order: ``cfg_rst_n`` stays high
 until ``cfg_clk`` edge 3 and ``core_rst_n`` is released at core edge 4. It is
 not in the sign-off list, because it shows a failure. From the same 18 starts
-it failed every time in the same way: the first ``STATUS`` read returns 0, so
-the core reset of power-up is not recorded. The cfg side, running from its
-power-up state, echoed the core's reset flag and cleared it before its own
-reset cleared the sticky bit. No copy of an unknown bank was seen in these
-starts, so the copy hazard above is derived, not observed.
+it failed 11 times, from all ones and from 10 of the 16 random starts, in the
+same way: the first ``STATUS`` read returns 0, so the core reset of power-up is
+not recorded. It passed from the zeroed start and the other 6. The cause, read
+from the RTL and not traced in these runs: the cfg side, running from its
+power-up state before its own reset, can echo the core's reset flag and so
+clear it before that reset clears the sticky bit. No copy of an unknown bank
+was seen in these starts, so the copy hazard above is derived, not observed.
 
 
 Power

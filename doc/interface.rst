@@ -30,8 +30,8 @@ Slice ports
    * - ``core_rst_n``
      - 1
      - in
-     - none
-     - core reset, asynchronous, active low
+     - ``core_clk``
+     - core reset, active low, synchronized inside
    * - ``cfg_clk``
      - 1
      - in

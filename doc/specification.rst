@@ -34,8 +34,8 @@ and the chip-level connection, power and hand-off in the integration notes.
    * - Clocks
      - ``core_clk`` (889 ps), ``cfg_clk`` (4 ns, asynchronous to ``core_clk``)
    * - Resets
-     - ``core_rst_n``, ``cfg_rst_n``, active low, asynchronous at the slice
-       ports
+     - ``core_rst_n``, active low, timed on ``core_clk`` at the slice port;
+       ``cfg_rst_n``, active low, asynchronous at the slice port
    * - Modes
      - ``func`` and ``shift``
    * - Cluster count
@@ -428,21 +428,24 @@ because the synchronizer or the handshake makes the capture safe.
    * - core reset flag
      - core to cfg
      - ``cdeq_sync2``
-   * - cfg copy of the flag
+   * - held cfg copy of the flag (``core_reset_flag_held``)
      - cfg to core
      - ``cdeq_sync2``, clears the flag
-   * - ``core_rst_n``, ``cfg_rst_n``
-     - port to own clock
+   * - ``cfg_rst_n``
+     - port to ``cfg_clk``
      - ``cdeq_reset_sync``
 
 
 Resets
 ------
 
-Each reset is asynchronous and active low at its port, and is synchronized in
-its own domain by a ``cdeq_reset_sync``, two plain flops without reset. Both
-assertion and release are therefore synchronous to the domain's clock, and the
-internal reset reaches every register through timed paths. Every other
+Each reset is active low at its port, and is synchronized in its own domain by
+a ``cdeq_reset_sync``, two plain flops without reset. ``cfg_rst_n`` is
+asynchronous at its port. ``core_rst_n`` is timed as a ``core_clk`` input to the
+synchronizer's first stage, setup and hold, so that slices released from one
+``core_clk`` edge leave reset on the same edge. Both assertion and release are
+synchronous to the domain's clock, and the internal reset reaches every
+register through timed paths. Every other
 register uses the internal reset synchronously, because no ASAP7 scan flop has
 an asynchronous reset. The minimum width of each reset and the rules for
 driving both are given in the integration notes, section "Reset".
@@ -556,15 +559,20 @@ Core reset flag
 ~~~~~~~~~~~~~~~
 
 The core flop ``core_reset_flag`` is set by the core reset and held until the
-core sees, through a ``cdeq_sync2``, that the cfg side's synchronized copy of
-the flag is 1. The cfg side synchronizes the flag with a ``cdeq_sync2`` that
-the cfg reset clears. ``STATUS.CORE_RESET_SEEN`` reads as a sticky bit, set by
-the synchronized flag, OR the synchronized flag itself. A core reset of any
-length is therefore recorded, also one shorter than a ``cfg_clk`` cycle and
-one that falls wholly inside a cfg reset, and the first read after a cfg reset
-already reports a core reset whose flag is still set. The cfg reset clears the
-sticky bit, so a core reset that the cfg side had already recorded before a
-cfg reset is not shown again.
+core sees, through a ``cdeq_sync2``, that the cfg side's echo of the flag is 1.
+The cfg side synchronizes the flag with a ``cdeq_sync2``, and the echo is the
+flop ``core_reset_flag_held``, which loads the synchronizer's output one
+``cfg_clk`` edge later. The cfg reset clears both at the same edge, so a flag
+that the synchronizer first samples at or after edge *a* of a cfg reset is
+echoed only after that reset has ended. ``STATUS.CORE_RESET_SEEN`` reads as a
+sticky bit, set by the synchronized flag, OR the synchronized flag itself. A
+core reset of any length is therefore recorded, also one shorter than a
+``cfg_clk`` cycle, one that falls wholly inside a cfg reset and one that starts
+after ``cfg_rst_n`` falls, and the first read after a cfg reset already
+reports a core reset whose flag is still set. A flag sampled at edge *a* - 1 or
+earlier, that is of a core reset asserted before ``cfg_rst_n`` falls, can be
+recorded and echoed before the cfg reset clears the sticky bit, and is then
+not shown again.
 
 Pass-through
 ~~~~~~~~~~~~
@@ -1012,8 +1020,10 @@ Both benches run in Verilator and Icarus.
        reset, a core reset during the steps and one after the acknowledge
    * - ``test=reset_flag``
      - ``CORE_RESET_SEEN`` after a three-cycle core reset between two
-       ``cfg_clk`` edges, at *r* + 4 of a cfg reset around a core reset, and
-       its write-one-to-clear rule during and after a long core reset
+       ``cfg_clk`` edges, at *r* + 4 of a cfg reset around a core reset, at
+       *r* + 4 and at the next read after eight core resets of three cycles
+       and 100 ps that start 0.10 to 1.15 ns after ``cfg_rst_n`` falls, and its
+       write-one-to-clear rule during and after a long core reset
    * - ``test=held_swap_cfg_reset``
      - a cfg reset that withdraws a swap held through a core reset, with the
        core released at 16 points around the fall of the request: the swap is

@@ -36,7 +36,7 @@ module cdeq_slice (
   wire                       swap_req;
   wire                       swap_ack;
   wire                       core_reset_flag;
-  wire                       core_reset_flag_sync;
+  wire                       core_reset_flag_held;
   wire [67:0]                shadow_index;
   wire [16*NUM_CLUSTERS-1:0] shadow_coef;
   wire [2:0]                 shadow_sum_shift;
@@ -91,7 +91,7 @@ module cdeq_slice (
     .core_reset_flag(core_reset_flag),
     .core_rst_sync_n(core_rst_sync_n),
     .swap_req(swap_req),
-    .core_reset_flag_sync(core_reset_flag_sync),
+    .core_reset_flag_held(core_reset_flag_held),
     .shadow_index(shadow_index),
     .shadow_coef(shadow_coef),
     .shadow_sum_shift(shadow_sum_shift),
@@ -103,7 +103,7 @@ module cdeq_slice (
     .core_clk(core_clk),
     .core_rst_sync_n(core_rst_sync_n),
     .swap_req(swap_req),
-    .core_reset_flag_sync(core_reset_flag_sync),
+    .core_reset_flag_held(core_reset_flag_held),
     .shadow_index(shadow_index),
     .shadow_coef(shadow_coef),
     .shadow_sum_shift(shadow_sum_shift),

@@ -8,7 +8,7 @@ module cdeq_slice_config #(
   input  wire                       core_clk,
   input  wire                       core_rst_sync_n,
   input  wire                       swap_req,
-  input  wire                       core_reset_flag_sync,
+  input  wire                       core_reset_flag_held,
   input  wire [67:0]                shadow_index,
   input  wire [16*NUM_CLUSTERS-1:0] shadow_coef,
   input  wire [2:0]                 shadow_sum_shift,
@@ -61,7 +61,7 @@ module cdeq_slice_config #(
   ) u_reset_flag_sync (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
-    .d(core_reset_flag_sync),
+    .d(core_reset_flag_held),
     .q(core_reset_flag_echo)
   );
 

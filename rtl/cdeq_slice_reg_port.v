@@ -17,7 +17,7 @@ module cdeq_slice_reg_port #(
   input  wire                       core_reset_flag,
   input  wire                       core_rst_sync_n,
   output reg                        swap_req,
-  output wire                       core_reset_flag_sync,
+  output reg                        core_reset_flag_held,
   output reg  [67:0]                shadow_index,
   output reg  [16*NUM_CLUSTERS-1:0] shadow_coef,
   output reg  [2:0]                 shadow_sum_shift,
@@ -33,6 +33,7 @@ module cdeq_slice_reg_port #(
   localparam [7:0] ADDR_COEF = 8'h08;
 
   wire swap_ack_sync;
+  wire core_reset_flag_sync;
   wire core_rst_n_sync;
 
   reg cfg_rst_d1_n;
@@ -58,6 +59,19 @@ module cdeq_slice_reg_port #(
     .d(core_reset_flag),
     .q(core_reset_flag_sync)
   );
+
+  // Hold the synchronized flag for the echo
+  // The core clears its flag on the echo of this flop, one edge behind the
+  // synchronizer. The internal cfg reset clears both at the same edge, so a
+  // flag that the synchronizer first samples at or after the first edge that
+  // samples cfg_rst_n low is echoed only after the port has opened again, and
+  // is recorded then.
+  always @(posedge cfg_clk) begin
+    if (!cfg_rst_sync_n)
+      core_reset_flag_held <= 1'b0;
+    else
+      core_reset_flag_held <= core_reset_flag_sync;
+  end
 
   // Synchronize the core reset level
   cdeq_sync2 #(

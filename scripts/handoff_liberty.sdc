@@ -29,7 +29,7 @@ set_load 5 [all_outputs]
 set_case_analysis 0 [get_ports scan_en]
 
 # Every data port against its clock
-set_input_delay 0 -clock core_clk [get_ports {in_valid in_data[*] pt_in_data[*]}]
+set_input_delay 0 -clock core_clk [get_ports {core_rst_n in_valid in_data[*] pt_in_data[*]}]
 set_output_delay 0 -clock core_clk [get_ports {out_valid out_data[*] pt_out_data[*]}]
 set_input_delay 0 -clock cfg_clk [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set_output_delay 0 -clock cfg_clk [get_ports {reg_ack reg_rdata[*]}]

@@ -2307,6 +2307,9 @@ module cdeq_slice_tb;
 
   // Test reset_flag: CORE_RESET_SEEN
   task automatic test_reset_flag;
+    integer k;
+    real offset;
+    real fall_time;
     real now;
     real edge_first;
     real edge_last;
@@ -2367,6 +2370,43 @@ module cdeq_slice_tb;
       cfg_wait(6);
       reg_write_word(ADDR_STATUS, 32'h4);
       status_expect(32'h0, 32'h7, "cleared after the core reset inside a cfg reset");
+
+      // Short core resets that start just after a cfg reset falls
+      // cfg_rst_n falls 50 ps after a cfg_clk edge E and is sampled low at
+      // a = E + 1 to a + 4. core_rst_n falls 0.10 to 1.15 ns after it and is
+      // low for three core_clk periods and 100 ps, so it is high again before
+      // edge a. The read is presented after edge a + 1, while the port is
+      // closed, is performed at r + 4 and must report the core reset, as must
+      // the read after it.
+      for (k = 0; k < 8; k = k + 1) begin
+        offset = 0.1 + 0.15 * k;
+        $display("reset_flag: core reset %0.2f ns after cfg_rst_n falls", offset);
+        @(posedge cfg_clk);
+        #(0.05);
+        fall_time = $realtime;
+        cfg_rst_n = 1'b0;
+        #(offset);
+        core_rst_n = 1'b0;
+        #(3.0 * period_ns + 0.1);
+        core_rst_n = 1'b1;
+        fork
+          begin
+            #(fall_time + 2.0 * 2.0 * CFG_HALF - $realtime);
+            status_expect(32'h4, 32'h7, "read at r + 4, short core reset after cfg reset");
+          end
+          begin
+            #(fall_time + 5.0 * 2.0 * CFG_HALF - $realtime);
+            cfg_rst_n = 1'b1;
+          end
+        join
+        if (last_accept_edge != cfg_r + 4)
+          if (report_error(0))
+            $display("ERROR reset_flag: STATUS read performed at edge %0d, expected r + 4 = %0d", last_accept_edge, cfg_r + 4);
+        cfg_wait(6);
+        status_expect(32'h4, 32'h7, "second read, short core reset after cfg reset");
+        reg_write_word(ADDR_STATUS, 32'h4);
+        status_expect(32'h0, 32'h7, "cleared, short core reset after cfg reset");
+      end
 
       // Write 1 to clear has no effect while the flag is seen
       $display("reset_flag: clearing during a long core reset");

@@ -268,8 +268,9 @@ close $channel
 puts "eco: $clock_swaps clock buffer swaps for setup"
 
 # Bring the port registers' clocks back near their mean arrival
-# The 2,049 registers at the data ports (in_data_q, in_valid_q and both pass-through stages)
-# must be clocked within 5% of the period of their mean arrival. The clock tree stage
+# The registers at the timed core_clk inputs and the pass-through (in_data_q, in_valid_q, the
+# core reset synchronizer's first stage and both pass-through stages) must be clocked within
+# 5% of the period of their mean arrival. The clock tree stage
 # balances the local trees on placement parasitics, the strip's 20 ps after the pass-through
 # stages, and routing moves them further apart: in the seventh release run the latest
 # in_data_q register was clocked 41.1 ps after the port registers' mean at SS at the clock
@@ -289,7 +290,7 @@ puts "eco: $clock_swaps clock buffer swaps for setup"
 # port skew to 37.2 ps and left hold at -2.85 ps (in_data_q[199], 25.6 ps after the mean at
 # SS); 20 ps took it to 21.5 ps with hold met at +0.28 ps in both modes (trials Z and Z2,
 # runs/slice_port_skew.rst).
-set eco_port_patterns {in_data_q* in_valid_q* u_pass_through.pt_stage1_q* u_pass_through.pt_stage2_q*}
+set eco_port_patterns {in_data_q* in_valid_q* u_core_reset_sync.stage1_q* u_pass_through.pt_stage1_q* u_pass_through.pt_stage2_q*}
 proc eco_port_arrivals {} {
   set arrivals [dict create]
   foreach register [get_cells $::eco_port_patterns] {
