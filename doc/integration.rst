@@ -186,10 +186,13 @@ Drive the resets as follows:
 
 * Hold each reset low for at least three cycles of its own clock, with both
   clocks running.
-* At power-up, and whenever you assert both resets together, hold
-  ``core_rst_n`` low until ``cfg_rst_n`` has been low for three full
-  ``cfg_clk`` cycles, counted from the first ``cfg_clk`` edge that samples it
-  low. You may release ``cfg_rst_n`` before or after ``core_rst_n``.
+* At power-up, hold ``core_rst_n`` low until ``cfg_rst_n`` has been low for
+  three full ``cfg_clk`` cycles, counted from the first ``cfg_clk`` edge that
+  samples it low. You may release ``cfg_rst_n`` before or after
+  ``core_rst_n``. This rule covers power-up only: at any other time either
+  reset may be asserted at any point of the other, and a core reset that
+  starts after ``cfg_rst_n`` falls is recorded (specification, section "Core
+  reset flag").
 * Drive the ``core_rst_n`` of all eight slices from one ``core_clk``
   register, and time it as a ``core_clk`` path within the budget of the port
   table. Every slice then leaves reset on the same edge *r*, accepts its first

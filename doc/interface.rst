@@ -250,7 +250,9 @@ performed at the first edge at which none of the conditions above holds it.
 ``reg_ack`` and ``reg_rdata`` have no reset of their own. They are loaded at
 every edge, and a closed port or a low ``reg_req`` loads them with 0. They are
 therefore 0 from edge *a* + 2 of a cfg reset, and from the first edge after
-power-up at which ``reg_req`` is sampled at 0.
+power-up at which ``reg_req`` is sampled at 0. At power-up, keep ``reg_req`` at
+0, and ignore ``reg_ack`` and ``reg_rdata``, until ``cfg_rst_n`` has been low
+for three ``cfg_clk`` cycles.
 
 Register map
 ~~~~~~~~~~~~
@@ -358,7 +360,11 @@ Loading a configuration
 4. Read ``STATUS`` until ``SWAP_PENDING`` is 0. A shadow write or a swap that
    you present earlier simply waits for the swap.
 5. Read ``STATUS``. If ``CORE_RESET_SEEN`` is 1, a core reset may have cleared
-   the active bank since step 1, so start again.
+   the active bank since step 1, so start again. A core reset shows there
+   from the third ``cfg_clk`` edge after the core flag is set (two
+   ``core_clk`` edges after ``core_rst_n`` is sampled low), or the fourth if
+   the synchronizer's first stage misses it, so one asserted within about
+   three ``cfg_clk`` cycles before this read shows only at a later read.
 
 A cfg reset clears the shadow bank and leaves the active bank running, so
 after a cfg reset you write the whole configuration again before the next

@@ -355,8 +355,10 @@ input word, the same for all 16 lanes, is the first to use every new field.
 4. At *C* + 10, one edge after the last load, the steps end. ``swap_ack``
    rises at that edge only if the synchronized request is still 1. It is a
    level that crosses back through a ``cdeq_sync2``.
-5. The cfg side clears ``swap_req`` when it sees the synchronized acknowledge.
-   The core clears ``swap_ack`` when it sees the synchronized request low.
+5. The cfg side clears ``swap_req`` at the first ``cfg_clk`` edge that samples
+   the synchronized acknowledge at 1, one edge after the synchronizer's second
+   stage takes it. The core clears ``swap_ack`` likewise at the first
+   ``core_clk`` edge that samples the synchronized request at 0.
 
 Every valid word sampled at or before edge *T* - 1 is computed wholly with the
 old configuration, and every valid word sampled at or after *T* wholly with the
@@ -399,6 +401,10 @@ Clocks
      - 100 ps
      - 8 ps
      - west edge
+
+Only these periods are supported, in ``func`` mode, and both clocks at 4 ns in
+``shift`` mode. The arguments of section "Resets" need the 4.0 ns crossing
+bound plus two ``core_clk`` periods to stay under two ``cfg_clk`` periods.
 
 The two clocks are asynchronous. Setup and hold are timed at SS with maximum
 RC and 5% OCV, and hold also at FF with minimum RC. Every path between the
