@@ -8,6 +8,11 @@ if {![grt::have_routes]} {
   error "route: $::env(INPUT_ODB) holds no global route"
 }
 
+# Route at the thread count of SLICE_ROUTE_THREADS where it is set
+if {[info exists ::env(SLICE_ROUTE_THREADS)] && $::env(SLICE_ROUTE_THREADS) ne ""} {
+  set_thread_count $::env(SLICE_ROUTE_THREADS)
+}
+
 # Route signals on M2 to M7
 # The straps on M8 and M9 carry only power. SLICE_ROUTE_ITERATIONS stops the
 # router early, for a timed run that needs a database before every violation

@@ -4,6 +4,9 @@ SLICE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 SLICE_PROJECT := $(abspath $(SLICE_FLOW)/../..)
 SLICE_BUILD ?= $(SLICE_PROJECT)/build/slice
 SLICE_THREADS ?= 8
+# Detailed route alone runs at twelve threads (peak memory about 30 GB at eight): nothing
+# else of make signoff runs beside it
+export SLICE_ROUTE_THREADS ?= 12
 SLICE_TILE_VIEWS ?= $(SLICE_PROJECT)/build/tile/views
 SLICE_SDC ?= $(SLICE_PROJECT)/constraints/cdeq_slice_flow.sdc
 
