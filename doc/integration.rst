@@ -106,7 +106,7 @@ port's clock at the slice's registers, and every minimum delay is 0. In
    * - south
      - ``core_rst_n``
      - ``core_clk``
-     - input delay 600 ps, hold checked, to the core reset synchronizer's
+     - input delay 355 ps, hold checked, to the core reset synchronizer's
        first stage
    * - west
      - ``cfg_rst_n``
