@@ -430,3 +430,13 @@ fill. The record of each run is linked in the first column.
      - 0 (router)
      - 22,225 (slice own, after the ECO stage)
      - not recorded
+   * - `Release, eighth try <release_try8.rst>`_
+     - tile and slice
+     - make signoff SIGNOFF_FLAGS=--release with the core reset record and core_rst_n on core_clk (15ebb21); first attempt at f28dc24 stopped at global route (core_rst_n budget of 600 ps left no hold window); second attempt at 982e1f2 through global route when recorded; tile SIGNOFF PASS in both
+     - slice global route -33.8 (after hold repair); clock tree +6.1
+     - -780.3 (global route)
+     - +10.0 (FF, global route)
+     - 0 (slice)
+     - not reached
+     - 22,236 (slice own, global route)
+     - not recorded

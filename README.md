@@ -15,7 +15,15 @@ copies of a hardened lane tile (`cdeq_tile`) do the arithmetic.
 
 ![Slice of the seventh release run](runs/release_try7.png)
 
-The design is not signed off. The RTL is frozen at commit 497caf4. The tile
+The design is not signed off. The tile RTL is frozen at commit 497caf4; the
+slice RTL last changed at 15ebb21, where the core's reset flag is cleared
+only on an echo that a cfg reset cannot erase afterwards (a short core reset
+that starts just after `cfg_rst_n` falls was lost before), and `core_rst_n`
+became a `core_clk` input with a 355 ps budget (982e1f2). No layout of that
+RTL has been signed off yet: the eighth release run (runs/release_try8.rst,
+982e1f2) had reached the slice's detailed route, with the tile signed off
+and the slice's global route clean (setup -33.8 ps, hold met), when the
+commit that records it was made. The tile
 is signed off: its full sign-off run gives SIGNOFF PASS (tile route 4,
 recorded at 416cd37, and again in every release run; the tile with its
 hold delay cells behind the input buffers, now the flow's default, also
@@ -37,7 +45,9 @@ clock buffers of outlying port registers) meets setup (+11.3 ps), hold
 (+2.9 ps) and port skew (23.3 ps) in a sign-off run with `--only`, and
 leaves 82 pins over the slew limit; it has not yet run inside
 `make signoff`, and its full checks have not run. Each open item is in
-`signoff/pending` with its cause.
+`signoff/pending` with its cause; the setup, hold and port skew rows were
+taken off it at 15ebb21 on slice route 9's figures, ahead of the next full
+run.
 
 ## Targets and results
 
@@ -81,7 +91,8 @@ figure at cea1ae2 for the clock leaf swaps.
 ## Closed and open
 
 Closed: the specification, interface and integration notes (`doc/`), the
-bit-exact model and its vectors, the RTL of both levels (frozen), both
+bit-exact model and its vectors, the RTL of both levels (the tile's frozen,
+the slice's as of 15ebb21), both
 testbenches (all runs pass, the slice's with directed runs for every case of
 design review row 12 and for the power-up order), mutants and coverage at
 both levels, the constraints of both modes at both levels, and the tile from
@@ -101,7 +112,9 @@ Open, each with its figure and cause in `signoff/pending` or the run records:
   them); -42.1 ps on 103 in release 1.0. Slice route 9 meets it at
   +11.3 ps (runs/slice_route9.rst: at global route -35.9 ps against
   -87.9 ps, then routed and through the ECO stage), in a sign-off run with
-  `--only` on a layout built by hand; not yet shown by `make signoff`.
+  `--only` on a layout built by hand; not yet shown by `make signoff`. The
+  eighth release run read -33.8 ps at global route (slice route 9: -35.9 ps
+  at the same stage) and had not finished.
 - Slice hold: -3.2 ps at FF on 8 input port paths in the seventh release
   run, whose HB4 cells are RVT already and whose capture registers were
   clocked up to 26 ps after the register that the input budgets count from.
@@ -154,11 +167,27 @@ Open, each with its figure and cause in `signoff/pending` or the run records:
   as well (doc/reach_table.inc).
 - Release 1.0 (`v1.0`, 4e0262f) is not signed off: the slice's two pending
   items and flat timing (see Release).
+- The integration notes still quote slice route 2 for the outline, the
+  port timing, the clock table, power, IR drop and the scan chains; they
+  are to follow the next full run of `make signoff`.
+- `power_up_early`, the bench test that breaks the power-up reset order,
+  fails from 11 of its 18 starts with the slice RTL of 15ebb21 (it failed
+  from all 18 before); it is not in the sign-off list, and the integration
+  notes say so.
 - The four-state run of the slice RTL compiles in Icarus in 30 to 40 minutes,
   because of the bit-level generate loops of the adders. It runs in
   `make signoff` only.
 
 ## Release
+
+The eighth release run (runs/release_try8.rst) is `make signoff
+SIGNOFF_FLAGS=--release` at 982e1f2 with the slice RTL of 15ebb21. Its
+first attempt, at f28dc24, was stopped at global route: a `core_rst_n`
+budget of 600 ps left no hold window behind the clock derates (hold
+-3.9 ps at FF at the clock tree stage), and the slice configuration gave
+that port no budget. The second attempt gave the tile SIGNOFF PASS and the
+slice a clean global route, and had not finished when it was recorded; the
+slice has no sign-off figure from it.
 
 Release 1.0 is tagged `v1.0` at 4e0262f, and the design is not signed off.
 The sixth release run (runs/release_try6.rst) is `make signoff
