@@ -126,11 +126,15 @@ The slice is timed with a ``BUFx2_ASAP7_75t_R`` driving every data input, a
 Your drivers must be no weaker and your loads no heavier than these. The clock
 pins' loads are in the clock table below.
 
-The slice does not meet these budgets yet. In its sign-off run, slice route 2
-misses setup by 382.6 ps at SS on 3,511 endpoints, worst between the two
-pass-through stages, and hold by 30.9 ps at FF on ``in_valid``, and the skew at its input port registers is 57.4 to 71.2 ps
-against 44.45 ps. Until these close, read the slice's Liberty views for the
-real arcs, not the budgets.
+The slice is not signed off against these budgets yet; its open items are
+listed in the project's README. Its Liberty views are optimistic: the
+project's Liberty check, which compares them with flat timing, found them
+up to 51 ps optimistic in setup at SS and up to 46 ps in hold (seventh
+release run), because the views' arcs carry no OCV derate,
+their earliest arrival equals their latest, and the tile's constraint arcs
+are scalar. Time the slice in the chip from its netlist and SPEF of the
+hand-off, or add 51 ps of setup and 46 ps of hold margin at every slice
+input that you time from the views.
 
 ``out_data`` follows the input word that produced it by exactly 11 core
 cycles, in every lane and every configuration (slice bench, workload run). The
