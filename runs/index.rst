@@ -440,3 +440,13 @@ fill. The record of each run is linked in the first column.
      - not reached
      - 22,236 (slice own, global route)
      - not recorded
+   * - `Slice route 10 <slice_route10.rst>`_
+     - slice
+     - trial W: global route of 982e1f2 on the eighth release run's clock tree database with the window chains' nets held to M4 to M7; not routed
+     - -24.2 (global route, before repair; release run 8 -35.4)
+     - -84.0 (global route)
+     - +9.8 (FF, global route)
+     - 0
+     - not routed
+     - 22,300 (slice own, global route)
+     - not recorded

@@ -49,7 +49,7 @@ foreach layer {M4 M6} {
 }
 puts [format "global_route: band from %.3f um, M4 and M6 held back 0.2 there and 0.25 below" $yb]
 
-# Hold the pass-through and the configuration on M4 to M7
+# Hold the pass-through, the configuration and the window chains on M4 to M7
 # The router has no layer range for a signal net, and its layer assignment
 # put a third of the pass-through spans on M2 whatever the adjustments, at
 # about 260 ps a span against 100 ps on M4. A clock net that reaches no clock
@@ -60,10 +60,15 @@ puts [format "global_route: band from %.3f um, M4 and M6 held back 0.2 there and
 # were over the 320 ps slew limit on global route parasitics and the class
 # missed setup by 13.5 ps; held, none was over, the class met with 158.3 ps to
 # spare and the route kept no overflow (slice route 9, trials Y3 and Y4).
+# The window chains' nets, from the input registers through the planned
+# repeaters to the tiles' pins, get the same: left to the router, the window
+# class missed by 33.6 ps with 187 pins over the slew limit at global route;
+# held, it met with 103.4 ps to spare, 62 pins were over and the route kept no
+# overflow (eighth release run's clock tree database, trial W, runs/slice_route10.rst).
 # Holding every long net the same way overflowed M4 and M6 (runs/slice_long_nets.rst).
 set pass_nets {}
 foreach inst [$block getInsts] {
-  if {[regexp {^(pass|config)_repeater} [$inst getName]]} {
+  if {[regexp {^(pass|config|window)_repeater} [$inst getName]]} {
     foreach pin {A Y} {
       lappend pass_nets [[$inst findITerm $pin] getNet]
     }
@@ -73,7 +78,7 @@ set pass_nets [lsort -unique $pass_nets]
 foreach net $pass_nets {
   $net setSigType CLOCK
 }
-puts "global_route: [llength $pass_nets] pass-through and configuration nets held to the clock layers"
+puts "global_route: [llength $pass_nets] pass-through, configuration and window nets held to the clock layers"
 
 # Trim the hold buffers that legalizing moved far
 source [file join [file dirname [info script]] hold_trim.tcl]

@@ -130,6 +130,11 @@ Open, each with its figure and cause in `signoff/pending` or the run records:
   that routed slice in a sign-off run with `--only` (trial Z2,
   runs/slice_port_skew.rst), 23.3 ps on slice route 9; not yet shown by a
   full run of `make signoff`.
+- Slice slew at global route: the window chains held to M4 to M7 take the
+  pins over the limit from 187 to 62 and the window class from -33.6 to
+  +103.4 ps on the eighth release run's clock tree database (slice route
+  10, trial W, runs/slice_route10.rst; not routed yet, now the flow's
+  default). Routed figures:
 - Slice slew: 957 pins over 320 ps at SS in the seventh release run; 82 on
   slice route 9 (worst 402.6 ps), whose planned window chains, configuration
   held to M4 to M7 and BUFx16f pass-through input buffers removed the rest.
