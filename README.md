@@ -130,11 +130,6 @@ Open, each with its figure and cause in `signoff/pending` or the run records:
   that routed slice in a sign-off run with `--only` (trial Z2,
   runs/slice_port_skew.rst), 23.3 ps on slice route 9; not yet shown by a
   full run of `make signoff`.
-- Slice slew at global route: the window chains held to M4 to M7 take the
-  pins over the limit from 187 to 62 and the window class from -33.6 to
-  +103.4 ps on the eighth release run's clock tree database (slice route
-  10, trial W, runs/slice_route10.rst; not routed yet, now the flow's
-  default). Routed figures:
 - Slice slew: 957 pins over 320 ps at SS in the seventh release run; 82 on
   slice route 9 (worst 402.6 ps), whose planned window chains, configuration
   held to M4 to M7 and BUFx16f pass-through input buffers removed the rest.
@@ -142,7 +137,11 @@ Open, each with its figure and cause in `signoff/pending` or the run records:
   route lays partly on M2 and M3, and 22 pass-through repeater inputs. Three
   attempts are recorded (runs/slice_long_nets.rst, slice route 8's routed
   repair, slice route 9); spans of 140 um under repair took the slice to its
-  cell ceiling.
+  cell ceiling. At global route, holding the window chains to M4 to M7 as
+  well takes the pins over the limit from 187 to 62 and the window class
+  from -33.6 to +103.4 ps on the eighth release run's clock tree database
+  (slice route 10, trial W, runs/slice_route10.rst); it is the flow's
+  default from b64ae88 and has not been routed yet.
 - Flat timing of the routed slice with its tiles: func setup at SS
   -25.1 ps on slice route 9 (window into `g_lane[15]`, behind the tile's
   HB2 delay cell), -74.4 ps in the seventh release run (`in_valid_q` into `g_lane[1]`),
