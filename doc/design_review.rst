@@ -142,13 +142,19 @@ or sign-off run that has not been made yet is marked as such.
      - Fixed as built. A core flag set by the reset is held until the cfg
        side has seen it, also across a cfg reset: the echo to the core comes
        from a flop one edge behind the cfg synchronizer, which the cfg reset
-       clears with it. ``CORE_RESET_SEEN`` reads the sticky bit OR the
+       clears with it, and the core ignores the echo until a count of 26
+       ``core_clk`` cycles after the reset has run out, so that it never
+       clears the flag on the echo of a record made before the flag was set,
+       also when a core reset starts while an earlier one is still being
+       recorded. ``CORE_RESET_SEEN`` reads the sticky bit OR the
        synchronized flag, so the first read after a cfg reset already reports
        it.
      - slice ``test=reset_flag`` (a three-cycle core reset between two
        ``cfg_clk`` edges, a core reset inside a cfg reset read at *r* + 4,
        eight short core resets that start 0.10 to 1.15 ns after ``cfg_rst_n``
-       falls read at *r* + 4, write-one-to-clear during a long core reset) and ``test=regport``
+       falls read at *r* + 4, the same after 34 pairs of core resets whose
+       first starts 3 to 19 ns before ``cfg_rst_n`` falls, write-one-to-clear
+       during a long core reset) and ``test=regport``
        (``CORE_RESET_SEEN`` at the first access after power-up)
    * - 12
      - A cfg reset clears the shadow bank while the core copies it after a swap

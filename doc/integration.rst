@@ -225,15 +225,15 @@ open the sign-off runs ``held_swap_cfg_reset``, ``swap_after_cfg_reset`` and
 states, so a full sign-off run repeats it on both netlists.
 
 The bench test ``power_up_early`` breaks the order: ``cfg_rst_n`` stays high
-until ``cfg_clk`` edge 3 and ``core_rst_n`` is released at core edge 4. It is
-not in the sign-off list, because it shows a failure. From the same 18 starts
-it failed 11 times, from all ones and from 10 of the 16 random starts, in the
-same way: the first ``STATUS`` read returns 0, so the core reset of power-up is
-not recorded. It passed from the zeroed start and the other 6. The cause, read
-from the RTL and not traced in these runs: the cfg side, running from its
-power-up state before its own reset, can echo the core's reset flag and so
-clear it before that reset clears the sticky bit. No copy of an unknown bank
-was seen in these starts, so the copy hazard above is derived, not observed.
+until ``cfg_clk`` edge 3 and ``core_rst_n`` is released at core edge 4. From
+the same 18 starts it passed every time: the first ``STATUS`` read returns 0x4.
+The cfg side, running from its power-up state before its own reset, can echo
+the core's reset flag, but the core ignores the echo for 26 ``core_clk``
+cycles after its reset (specification, "Core reset flag"), and in this timing
+the cfg reset has cleared the echo by then. That is read from the RTL, not
+traced. The test is not in the sign-off list, because the order is still
+needed for the swap request above. No copy of an unknown bank was seen in
+these starts, so the copy hazard above is derived, not observed.
 
 
 Power

@@ -339,9 +339,10 @@ Status register
 
 Writes to bits 0 and 1 are ignored. A write of 1 to bit 2 while the
 synchronized flag is 1 has no effect, and the bit reads 1 afterwards. The flag
-is set by the core reset and falls only after the core reset has ended and the
-core has seen the cfg side's copy, so a write of 1 takes effect only a few
-``cfg_clk`` cycles after the core reset. Step 5 below catches a write that came
+is set by the core reset and falls only once the core has seen the cfg side's
+copy of a sample taken after the flag was set, at ``core_clk`` edge *r* + 28
+of the core reset at the earliest (specification, "Core reset flag"), so a write of 1 takes effect only about ten ``cfg_clk`` cycles after
+the core reset ends. Step 5 below catches a write that came
 too early.
 
 A cfg reset clears the sticky bit and the synchronizers. From the first access

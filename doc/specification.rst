@@ -479,7 +479,7 @@ The internal core reset ``core_rst_sync_n`` also drives each tile's
        staging and active banks (to reset values), the swap steps, the
        synchronizer of the flag echo
    * - Set
-     - the core reset flag
+     - the core reset flag, and the echo count to 26
    * - Not affected
      - the request synchronizer and ``swap_ack``, the pass-through, the
        datapath data registers, the tiles' ``act_*`` boundary registers,
@@ -565,12 +565,25 @@ Core reset flag
 ~~~~~~~~~~~~~~~
 
 The core flop ``core_reset_flag`` is set by the core reset and held until the
-core sees, through a ``cdeq_sync2``, that the cfg side's echo of the flag is 1.
-The cfg side synchronizes the flag with a ``cdeq_sync2``, and the echo is the
-flop ``core_reset_flag_held``, which loads the synchronizer's output one
+core sees, through a ``cdeq_sync2``, that the cfg side's echo of the flag is 1
+once the echo count has run out. The count is set to 26 by the core reset and
+counts one down at each ``core_clk`` edge after it. The cfg side synchronizes
+the flag with a ``cdeq_sync2``, and the echo is the flop
+``core_reset_flag_held``, which loads the synchronizer's output one
 ``cfg_clk`` edge later. The cfg reset clears both at the same edge, so a flag
 that the synchronizer first samples at or after edge *a* of a cfg reset is
-echoed only after that reset has ended. ``STATUS.CORE_RESET_SEEN`` reads as a
+echoed only after that reset has ended. The echo that the core sees at an edge
+comes from a sample of the flag taken at most 21.8 ns earlier: two
+``core_clk`` periods, the 4.0 ns crossing bound and four ``cfg_clk`` periods,
+with each synchronizer's first stage allowed to resolve late. The flag is set
+at edge *a* + 2 of the core reset and the count runs out at edge *r* + 27, at
+least 28 ``core_clk`` periods (24.9 ns) later, since *r* is at least *a* + 3
+for a core reset of the minimum width. The flag therefore falls only on
+the echo of a sample taken after it was set, also when the core reset starts
+while the flag or its echo is still 1 from an earlier core reset, whose record
+a cfg reset may yet clear. The flag falls at the earliest at edge *r* + 28,
+and the synchronized flag on the cfg side about two ``cfg_clk`` cycles
+later. ``STATUS.CORE_RESET_SEEN`` reads as a
 sticky bit, set by the synchronized flag, OR the synchronized flag itself. A
 core reset of any length is therefore recorded, also one shorter than a
 ``cfg_clk`` cycle, one that falls wholly inside a cfg reset and one that starts
@@ -578,7 +591,9 @@ after ``cfg_rst_n`` falls, and the first read after a cfg reset already
 reports a core reset whose flag is still set. A flag sampled at edge *a* - 1 or
 earlier, that is of a core reset asserted before ``cfg_rst_n`` falls, can be
 recorded and echoed before the cfg reset clears the sticky bit, and is then
-not shown again.
+not shown again. That needs the flag to have fallen first, so a core reset
+released less than 28 ``core_clk`` periods and the crossing bound (28.9 ns)
+before edge *a* + 2 of the cfg reset can be shown again after it.
 
 Pass-through
 ~~~~~~~~~~~~
@@ -1028,13 +1043,18 @@ Both benches run in Verilator and Icarus.
      - ``CORE_RESET_SEEN`` after a three-cycle core reset between two
        ``cfg_clk`` edges, at *r* + 4 of a cfg reset around a core reset, at
        *r* + 4 and at the next read after eight core resets of three cycles
-       and 100 ps that start 0.10 to 1.15 ns after ``cfg_rst_n`` falls, and its
-       write-one-to-clear rule during and after a long core reset
+       and 100 ps that start 0.10 to 1.15 ns after ``cfg_rst_n`` falls, the
+       same after 34 pairs of such core resets, the first starting 3 to 19 ns
+       before ``cfg_rst_n`` falls and the second 0.10 or 1.15 ns after it,
+       and its write-one-to-clear rule during and after a long core reset
    * - ``test=held_swap_cfg_reset``
      - a cfg reset that withdraws a swap held through a core reset, with the
-       core released at 16 points around the fall of the request: the swap is
-       carried out with the bank as written or lost, every word on one whole
-       configuration, and nothing left pending
+       core released at 16 points around the fall of the request and once 40
+       core cycles before edge *a*: the swap is carried out with the bank as
+       written or lost, every word on one whole configuration, nothing left
+       pending, and ``CORE_RESET_SEEN`` at 1 after a core reset that outlasts
+       the cfg reset's clear and at 0 after one whose flag has fallen before
+       it
    * - ``test=swap_after_cfg_reset``
      - a cfg reset that cuts a swap at 14 points of its handshake, then a
        swap written at *r* + 4 or right after a new bank, with the core
@@ -1050,7 +1070,8 @@ Both benches run in Verilator and Icarus.
        swap. Its first part also opens the three runs above
    * - ``test=power_up_early`` (by name)
      - the same checks with ``core_rst_n`` released before ``cfg_rst_n`` is
-       asserted. It breaks the power-up order and is expected to fail
+       asserted. It breaks the power-up order that the swap request needs
+       (integration notes, "Reset"), so it is not a sign-off run
 
 .. list-table:: Tile testbench runs
    :header-rows: 1

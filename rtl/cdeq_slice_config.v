@@ -31,11 +31,15 @@ module cdeq_slice_config #(
   localparam [3:0] LAG_OUT_SHIFT = 4'd8;
   localparam [3:0] STEP_DONE = LAG_OUT_SHIFT + 4'd1;
 
+  // core_clk cycles after a core reset in which the flag ignores its echo
+  localparam [4:0] ECHO_WAIT = 5'd26;
+
   wire swap_req_sync;
   wire core_reset_flag_echo;
 
   reg       swap_busy;
   reg [3:0] swap_step;
+  reg [4:0] echo_wait;
 
   reg [67:0]                staging_index;
   reg [16*NUM_CLUSTERS-1:0] staging_coef;
@@ -150,11 +154,27 @@ module cdeq_slice_config #(
       active_out_shift <= staging_out_shift;
   end
 
-  // Hold the reset flag until the cfg side has seen it
+  // Count out the echo's round trip after a core reset
+  // The echo is the cfg side's held copy of a sample of the flag, and the
+  // sample that an echo seen at a core_clk edge reflects was taken at most
+  // 21.8 ns before it: two core_clk periods, the 4.0 ns crossing bound and
+  // four cfg_clk periods. An echo seen sooner after the flag is set can come
+  // from a sample taken before, of an earlier record that a cfg reset may
+  // still erase. The flag is set at edge a + 2 and the count ends at edge
+  // r + 1 + ECHO_WAIT, at least ECHO_WAIT + 2 core_clk periods (24.9 ns)
+  // later, so the flag falls only on the echo of a sample of itself.
+  always @(posedge core_clk) begin
+    if (!core_rst_sync_n)
+      echo_wait <= ECHO_WAIT;
+    else if (echo_wait != 5'd0)
+      echo_wait <= echo_wait - 5'd1;
+  end
+
+  // Hold the reset flag until the cfg side has seen it after the reset
   always @(posedge core_clk) begin
     if (!core_rst_sync_n)
       core_reset_flag <= 1'b1;
-    else if (core_reset_flag_echo)
+    else if (core_reset_flag_echo && echo_wait == 5'd0)
       core_reset_flag <= 1'b0;
   end
 

@@ -2309,6 +2309,7 @@ module cdeq_slice_tb;
   task automatic test_reset_flag;
     integer k;
     real offset;
+    real first_lead;
     real fall_time;
     real now;
     real edge_first;
@@ -2408,6 +2409,49 @@ module cdeq_slice_tb;
         status_expect(32'h0, 32'h7, "cleared, short core reset after cfg reset");
       end
 
+      // A short core reset just after cfg_rst_n falls, while an earlier core
+      // reset is still being recorded
+      // cfg_rst_n falls 50 ps after a cfg_clk edge and stays low for five
+      // cfg_clk cycles. The first core reset starts 3 to 19 ns before it
+      // falls, the second 0.10 or 1.15 ns after it; each is low for three
+      // core_clk periods and 100 ps. The first may be lost, the second lies
+      // wholly inside the cfg reset and must be reported by the read performed
+      // at r + 4 and by the read after it.
+      for (k = 0; k < 34; k = k + 1) begin
+        first_lead = 3.0 + 1.0 * (k / 2);
+        offset = (k % 2 == 0) ? 0.1 : 1.15;
+        $display("reset_flag: core resets %0.2f ns before and %0.2f ns after cfg_rst_n falls", first_lead, offset);
+        @(posedge cfg_clk);
+        fall_time = $realtime + 5.0 * 2.0 * CFG_HALF + 0.05;
+        #(fall_time - first_lead - $realtime);
+        core_rst_n = 1'b0;
+        #(3.0 * period_ns + 0.1);
+        core_rst_n = 1'b1;
+        #(fall_time - $realtime);
+        cfg_rst_n = 1'b0;
+        #(offset);
+        core_rst_n = 1'b0;
+        #(3.0 * period_ns + 0.1);
+        core_rst_n = 1'b1;
+        fork
+          begin
+            #(fall_time + 2.0 * 2.0 * CFG_HALF - $realtime);
+            status_expect(32'h4, 32'h7, "read at r + 4, second of two core resets");
+          end
+          begin
+            #(fall_time + 5.0 * 2.0 * CFG_HALF - $realtime);
+            cfg_rst_n = 1'b1;
+          end
+        join
+        if (last_accept_edge != cfg_r + 4)
+          if (report_error(0))
+            $display("ERROR reset_flag: STATUS read performed at edge %0d, expected r + 4 = %0d", last_accept_edge, cfg_r + 4);
+        cfg_wait(6);
+        status_expect(32'h4, 32'h7, "second read, second of two core resets");
+        reg_write_word(ADDR_STATUS, 32'h4);
+        status_expect(32'h0, 32'h7, "cleared, second of two core resets");
+      end
+
       // Write 1 to clear has no effect while the flag is seen
       $display("reset_flag: clearing during a long core reset");
       core_rst_n = 1'b0;
@@ -2486,6 +2530,7 @@ module cdeq_slice_tb;
   task automatic test_held_swap_cfg_reset;
     integer step;
     integer offset;
+    integer lead;
     integer first;
     integer config_slot;
     integer chosen;
@@ -2503,8 +2548,9 @@ module cdeq_slice_tb;
       set_traffic(100, 0, 0);
       core_wait(20);
 
-      for (step = 0; step < 16; step = step + 1) begin
+      for (step = 0; step < 17; step = step + 1) begin
         case (step)
+          16: offset = -40;
           0: offset = -12;
           1: offset = -8;
           2: offset = -4;
@@ -2528,15 +2574,18 @@ module cdeq_slice_tb;
         cfg_wait(2);
 
         // Cfg reset from edge a, core reset released at the core edge nearest a + offset cycles
+        // Step 16 releases the core 40 core cycles before a, so that the cfg
+        // reset starts eight cfg_clk cycles later than in the other steps.
+        lead = (offset < -12) ? 11 : 3;
         cfg_align;
         start_time = $realtime;
-        a_time = start_time + 3.0 * 2.0 * CFG_HALF + CFG_HALF;
+        a_time = start_time + lead * 2.0 * CFG_HALF + CFG_HALF;
         fall_time = a_time + 2.0 * 2.0 * CFG_HALF;
         released = 1'b0;
         release_time = 0.0;
         fork
           begin
-            cfg_wait(3);
+            cfg_wait(lead);
             cfg_rst_n = 1'b0;
             cfg_wait(4);
             cfg_rst_n = 1'b1;
@@ -2598,7 +2647,9 @@ module cdeq_slice_tb;
         if (release_time > fall_time + period_ns && status[2] !== 1'b1)
           if (report_error(0))
             $display("ERROR held_swap_cfg_reset: CORE_RESET_SEEN 0 after a core reset that outlasted the cfg reset's clear");
-        if (release_time + 5.0 * period_ns < fall_time - 2.0 * CFG_HALF && status[2] !== 1'b0)
+        // The core's flag falls at core edge r + 28 at the earliest, on an
+        // echo that the cfg side holds until its reset clears it at a + 2
+        if (release_time + 28.0 * period_ns + 4.0 < fall_time && status[2] !== 1'b0)
           if (report_error(0))
             $display("ERROR held_swap_cfg_reset: CORE_RESET_SEEN 1 after a core reset recorded before the cfg reset");
         reg_write_word(ADDR_STATUS, 32'h4);
