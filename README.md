@@ -16,14 +16,12 @@ copies of a hardened lane tile (`cdeq_tile`) do the arithmetic.
 ![Slice of the seventh release run](runs/release_try7.png)
 
 The design is not signed off. The tile RTL is frozen at commit 497caf4; the
-slice RTL last changed at 15ebb21, where the core's reset flag is cleared
-only on an echo that a cfg reset cannot erase afterwards (a short core reset
-that starts just after `cfg_rst_n` falls was lost before), and `core_rst_n`
-became a `core_clk` input with a 355 ps budget (982e1f2). No layout of that
-RTL has been signed off yet: the eighth release run (runs/release_try8.rst,
-982e1f2) had reached the slice's detailed route, with the tile signed off
-and the slice's global route clean (setup -33.8 ps, hold met), when the
-commit that records it was made. The tile
+slice RTL last changed at 174f08c (the core reset record, specification
+"Core reset flag"), and `core_rst_n` is a `core_clk` input with a 355 ps
+budget. No layout of that RTL has been signed off yet; the eighth release
+run (runs/release_try8.rst, 982e1f2) reached the slice's detailed route on
+an earlier slice RTL, with the tile signed off and the slice's global route
+clean (setup -33.8 ps, hold met). The tile
 is signed off: its full sign-off run gives SIGNOFF PASS (tile route 4,
 recorded at 416cd37, and again in every release run; the tile with its
 hold delay cells behind the input buffers, now the flow's default, also
@@ -175,9 +173,9 @@ Open, each with its figure and cause in `signoff/pending` or the run records:
   port timing, the clock table, power, IR drop and the scan chains; they
   are to follow the next full run of `make signoff`.
 - `power_up_early`, the bench test that breaks the power-up reset order,
-  fails from 11 of its 18 starts with the slice RTL of 15ebb21 (it failed
-  from all 18 before); it is not in the sign-off list, and the integration
-  notes say so.
+  passes from its 18 starts with the slice RTL of 174f08c; it stays out of
+  the sign-off list, because the power-up order is still needed for the swap
+  request, and the integration notes say so.
 - The four-state run of the slice RTL compiles in Icarus in 30 to 40 minutes,
   because of the bit-level generate loops of the adders. It runs in
   `make signoff` only.
