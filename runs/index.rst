@@ -450,3 +450,13 @@ fill. The record of each run is linked in the first column.
      - not routed
      - 22,300 (slice own, global route)
      - not recorded
+   * - `Release, ninth try <release_try9.rst>`_
+     - tile and slice
+     - make signoff SIGNOFF_FLAGS=--release at 174f08c (core reset flag's echo count) in the eighth run's clone, tile up to date by content; tile SIGNOFF PASS; slice through global route and into detailed route when recorded
+     - slice global route +47.4 (after hold repair); clock tree +0.7
+     - 0.0 (global route)
+     - +10.0 (FF, global route)
+     - 0 (slice)
+     - not reached (1,777 routing violations after iteration 2)
+     - 22,193 (slice own, global route)
+     - not recorded

@@ -18,10 +18,12 @@ copies of a hardened lane tile (`cdeq_tile`) do the arithmetic.
 The design is not signed off. The tile RTL is frozen at commit 497caf4; the
 slice RTL last changed at 174f08c (the core reset record, specification
 "Core reset flag"), and `core_rst_n` is a `core_clk` input with a 355 ps
-budget. No layout of that RTL has been signed off yet; the eighth release
-run (runs/release_try8.rst, 982e1f2) reached the slice's detailed route on
-an earlier slice RTL, with the tile signed off and the slice's global route
-clean (setup -33.8 ps, hold met). The tile
+budget. No layout of that RTL has been signed off yet: the ninth release
+run (runs/release_try9.rst, 174f08c) gave the tile SIGNOFF PASS and the
+slice a clean global route that meets setup (+47.4 ps at SS) and hold
+(+10.0 ps at FF) on global route parasitics, and was in the slice's
+detailed route (1,777 violations after its third iteration) when this
+README was last written. The tile
 is signed off: its full sign-off run gives SIGNOFF PASS (tile route 4,
 recorded at 416cd37, and again in every release run; the tile with its
 hold delay cells behind the input buffers, now the flow's default, also
@@ -111,8 +113,8 @@ Open, each with its figure and cause in `signoff/pending` or the run records:
   +11.3 ps (runs/slice_route9.rst: at global route -35.9 ps against
   -87.9 ps, then routed and through the ECO stage), in a sign-off run with
   `--only` on a layout built by hand; not yet shown by `make signoff`. The
-  eighth release run read -33.8 ps at global route (slice route 9: -35.9 ps
-  at the same stage) and had not finished.
+  ninth release run meets it at global route (+47.4 ps after hold repair,
+  every class met; the eighth read -33.8 ps) and had not finished.
 - Slice hold: -3.2 ps at FF on 8 input port paths in the seventh release
   run, whose HB4 cells are RVT already and whose capture registers were
   clocked up to 26 ps after the register that the input budgets count from.
@@ -139,7 +141,11 @@ Open, each with its figure and cause in `signoff/pending` or the run records:
   well takes the pins over the limit from 187 to 62 and the window class
   from -33.6 to +103.4 ps on the eighth release run's clock tree database
   (slice route 10, trial W, runs/slice_route10.rst); it is the flow's
-  default from b64ae88 and has not been routed yet.
+  default from b64ae88. The ninth release run leaves 101 pins over the limit
+  at global route: 36 inputs of the `scan_en` fanout tree, 21 wire
+  repeaters on scan chain wires, 25 window repeater inputs and 12 INVx1
+  outputs at the heads of the outermost samples' window chains, 6 tile
+  `scan_in` pins and one gate input (runs/release_try9.rst).
 - Flat timing of the routed slice with its tiles: func setup at SS
   -25.1 ps on slice route 9 (window into `g_lane[15]`, behind the tile's
   HB2 delay cell), -74.4 ps in the seventh release run (`in_valid_q` into `g_lane[1]`),
@@ -181,6 +187,14 @@ Open, each with its figure and cause in `signoff/pending` or the run records:
   `make signoff` only.
 
 ## Release
+
+The ninth release run (runs/release_try9.rst) is `make signoff
+SIGNOFF_FLAGS=--release` at 174f08c, in the clone of the eighth, whose tile
+was up to date by content. The tile gave SIGNOFF PASS (setup +14.5 ps,
+hold +4.8 ps); the slice ran from synthesis through a clean global route
+(setup +47.4 ps at SS, hold +10.0 ps at FF, 22,193 own cells, 101 pins
+over the slew limit) and was in detailed route when recorded, so it has no
+sign-off figure from this run yet.
 
 The eighth release run (runs/release_try8.rst) is `make signoff
 SIGNOFF_FLAGS=--release` at 982e1f2 with the slice RTL of 15ebb21. Its
