@@ -24,7 +24,7 @@ Time line
 ---------
 
 ``make signoff`` started at 10:26:45. This record holds what the run had
-done when the commit that adds it was made, at 15:40: the tile signed off,
+done when the commit that adds it was made, at 15:36: the tile signed off,
 and the slice through global route, with detailed route in its fourth
 iteration. The ECO stage, the slice's sign-off, flat timing and the
 project's checks had not run then, so this record gives no sign-off figure
