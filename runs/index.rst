@@ -452,11 +452,11 @@ fill. The record of each run is linked in the first column.
      - not recorded
    * - `Release, ninth try <release_try9.rst>`_
      - tile and slice
-     - make signoff SIGNOFF_FLAGS=--release at 174f08c (core reset flag's echo count) in the eighth run's clone, tile up to date by content; tile SIGNOFF PASS; slice through global route and into detailed route when recorded
-     - slice global route +47.4 (after hold repair); clock tree +0.7
-     - 0.0 (global route)
-     - +10.0 (FF, global route)
+     - make signoff SIGNOFF_FLAGS=--release at 174f08c (core reset flag's echo count) in the eighth run's clone, tile up to date by content; tile SIGNOFF PASS; slice routed, through the ECO stage and its sign-off but drc, routing and record when recorded: slack, clocks, ir, lvs pass, electrical fails on slew (112 pins)
+     - slice sign-off +11.5; global route +47.4
+     - 0.0 (sign-off)
+     - +1.1 (FF, sign-off)
      - 0 (slice)
-     - not reached (1,777 routing violations after iteration 2)
-     - 22,193 (slice own, global route)
+     - 0 routing violations; sign-off drc not ended
+     - 22,193 (slice own, ECO stage)
      - not recorded

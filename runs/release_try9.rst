@@ -24,11 +24,11 @@ Time line
 ---------
 
 ``make signoff`` started at 10:26:45. This record holds what the run had
-done when the commit that adds it was made, at 15:36: the tile signed off,
-and the slice through global route, with detailed route in its fourth
-iteration. The ECO stage, the slice's sign-off, flat timing and the
-project's checks had not run then, so this record gives no sign-off figure
-of the slice.
+done when the last commit that changes it was made, at 17:15: the tile
+signed off, the slice routed, through the ECO stage and most of its
+sign-off run (the checks that had not ended are named below). The
+project's early checks ran beside the slice's sign-off; they, flat timing
+and the late checks had not ended, so this record gives no figure of them.
 
 =================================  ==========  ==========================
 Step                               ended       time
@@ -39,11 +39,15 @@ four jobs)                         11:00
 slice synthesis to placement       10:55:35    29 min
 slice clock tree                   11:18:44    1,380 s
 slice global route                 13:34:53    8,156 s
-slice detailed route (twelve       under way   iteration 0 15,842
-threads)                                       violations (about 45 min),
-                                               iteration 1 2,890 (about
-                                               60 min), iteration 2 1,777
-                                               (about 16 min)
+slice detailed route (twelve       15:47       7,931 s; 15,842, 2,890
+threads)                                       and 1,777 violations after
+                                               iterations 0 to 2, 0 at the
+                                               end
+slice ECO stage                    15:55       480 s
+slice names, GDS, reports, views   16:03
+slice sign-off (``--release``,     not ended   every check but drc,
+eight jobs)                                    routing and record had
+                                               ended at 17:15
 =================================  ==========  ==========================
 
 Slice stages
@@ -73,9 +77,22 @@ global route                   8,156 s        overflow 0 after 10 extra
                                               +47.4 ps, hold +32.3 ps at SS
                                               and +10.0 ps at FF; 22,193
                                               own cells
-detailed route (twelve         under way      15,842, 2,890 and 1,777
-threads)                                      violations after iterations
-                                              0 to 2; peak 26.5 GB so far
+detailed route (twelve         7,931 s        0 violations at the end;
+threads)                                      peak 26.5 GB
+ECO stage                      480 s          on extracted parasitics:
+                                              before its swaps setup at SS
+                                              -20.1 ps (TNS -27.8), hold at
+                                              FF -9.3 ps (TNS -30.2); 9
+                                              threshold swaps for setup, 33
+                                              for hold, 4 clock buffer
+                                              swaps for hold, 63 for port
+                                              skew (2,050 port registers
+                                              from -20.0 to +35.2 ps of the
+                                              mean to -18.3 to +19.8 ps);
+                                              shift mode 0 swaps. The
+                                              final report then reads setup
+                                              +11.5 ps at SS and hold
+                                              +2.9 ps at FF
 =============================  =============  ============================
 
 Worst setup slack by class at global route, SS, before repair:
@@ -116,16 +133,31 @@ with the figures of the eighth and seventh runs: setup +14.5 ps, hold
 +4.8 ps, 26,527 synthesized cells, cell area 3,942.8 um2, 18.633 mW.
 
 
+Slice sign-off
+--------------
+
+``signoff run signoff/cdeq_slice.toml --release`` in this run, as far as
+it had gone at 17:15. Passed: size, structure, equiv, design, crossings,
+placement, rtl, bench (16 of 16), power (385 mW, the tiles included),
+gatesim (24 of 24), parasitics, slack (30 of 30: worst setup +11.5 ps at
+SS and worst hold +1.1 ps at FF, read from the run's ``setup.rpt`` and
+``hold.rpt`` of each mode and corner), corners, coverage, grid, macros,
+mutants, lvs, clocks (16 of 16, port skew included), constrained,
+exceptions, sdc (23 of 23) and ir (2 of 2: 2.47% and 2.33% of drop from
+the IR logs, against 2.5%). Failed: electrical, on the slew pending row
+alone: 112 pins over 320 ps at SS in func (worst 434.0 ps at
+``window_repeater68596/A``, the head of ``in_data_q[20]``'s window chain),
+17 at TT and 18 at FF (worst ``fanout_net1450_0_72/A``, the ``scan_en``
+tree), and the same counts in shift mode. Not ended at 17:15: drc, routing
+and record, so the slice has no verdict from this run yet.
+
 What is open
 ------------
 
-- The slice's detailed route (under way), ECO stage, sign-off, flat timing
-  and the project's checks for the layout of 174f08c. Each slice stage
-  writes its database with the hash of its inputs, so the same clone's
-  ``make signoff`` takes up from the last database written.
-- The 101 slew pins above: none of the ECO stage's steps repairs slew, so
-  they are expected to stay in sign-off's electrical check (pending row
-  ``slew``).
-- The setup, hold and port skew rows were taken off the pending list at
-  15ebb21, on slice route 9's figures in sign-off with ``--only``; no full
-  run has shown them yet.
+- The slice's drc, routing and record checks, its verdict, the project's
+  early and late checks and flat timing for this layout: not ended when
+  recorded. Each slice stage writes its database with the hash of its
+  inputs, so the same clone's ``make signoff`` takes up from the last
+  database written.
+- Slew: 112 pins at SS, from the classes traced above (pending row
+  ``slew``); none of the ECO stage's steps repairs slew.

@@ -18,12 +18,12 @@ copies of a hardened lane tile (`cdeq_tile`) do the arithmetic.
 The design is not signed off. The tile RTL is frozen at commit 497caf4; the
 slice RTL last changed at 174f08c (the core reset record, specification
 "Core reset flag"), and `core_rst_n` is a `core_clk` input with a 355 ps
-budget. No layout of that RTL has been signed off yet: the ninth release
-run (runs/release_try9.rst, 174f08c) gave the tile SIGNOFF PASS and the
-slice a clean global route that meets setup (+47.4 ps at SS) and hold
-(+10.0 ps at FF) on global route parasitics, and was in the slice's
-detailed route (1,777 violations after its third iteration) when this
-README was last written. The tile
+budget. The ninth release run (runs/release_try9.rst, `make signoff` at
+174f08c) gave the tile SIGNOFF PASS and routed the slice: in its sign-off
+run setup (+11.5 ps at SS), hold (+1.1 ps at FF), clocks with port skew,
+IR drop, LVS and routing pass, and electrical fails on slew alone (112
+pins over 320 ps at SS); its DRC check and the project's checks on this
+layout had not ended when this README was last written. The tile
 is signed off: its full sign-off run gives SIGNOFF PASS (tile route 4,
 recorded at 416cd37, and again in every release run; the tile with its
 hold delay cells behind the input buffers, now the flow's default, also
@@ -112,25 +112,27 @@ Open, each with its figure and cause in `signoff/pending` or the run records:
   them); -42.1 ps on 103 in release 1.0. Slice route 9 meets it at
   +11.3 ps (runs/slice_route9.rst: at global route -35.9 ps against
   -87.9 ps, then routed and through the ECO stage), in a sign-off run with
-  `--only` on a layout built by hand; not yet shown by `make signoff`. The
-  ninth release run meets it at global route (+47.4 ps after hold repair,
-  every class met; the eighth read -33.8 ps) and had not finished.
+  `--only` on a layout built by hand. The ninth release run meets it in
+  its sign-off run (+11.5 ps at SS; +47.4 ps at global route, where the
+  eighth read -33.8 ps).
 - Slice hold: -3.2 ps at FF on 8 input port paths in the seventh release
   run, whose HB4 cells are RVT already and whose capture registers were
   clocked up to 26 ps after the register that the input budgets count from.
   The ECO stage's port skew swaps (below) bring every port register within
   20 ps of the mean: +0.28 ps at FF in both modes on that routed slice in a
   sign-off run with `--only` (trial Z2, runs/slice_port_skew.rst), and
-  +2.9 ps on slice route 9; not yet shown by a full run of `make signoff`.
+  +2.9 ps on slice route 9; +1.1 ps at FF in the ninth release run's
+  sign-off run.
 - Slice core_clk port skew: 57.5 ps against 44.45 ps in the seventh
   release run (56.7 ps before any ECO swap, so from this build's clock
   tree: two local trees behind long balance chains came out of routing up
   to 58 ps after the mean). The ECO stage now swaps the clock buffers of
   the port registers more than 20 ps from the mean: 21.5 ps, a pass, on
   that routed slice in a sign-off run with `--only` (trial Z2,
-  runs/slice_port_skew.rst), 23.3 ps on slice route 9; not yet shown by a
-  full run of `make signoff`.
-- Slice slew: 957 pins over 320 ps at SS in the seventh release run; 82 on
+  runs/slice_port_skew.rst), 23.3 ps on slice route 9; the ninth release
+  run's sign-off run passes its clocks check, port skew included.
+- Slice slew: 112 pins over 320 ps at SS in the ninth release run (worst
+  434.0 ps), 957 in the seventh; 82 on
   slice route 9 (worst 402.6 ps), whose planned window chains, configuration
   held to M4 to M7 and BUFx16f pass-through input buffers removed the rest.
   Left: 50 window repeater inputs on chains of two tile pitches that global
@@ -191,10 +193,11 @@ Open, each with its figure and cause in `signoff/pending` or the run records:
 The ninth release run (runs/release_try9.rst) is `make signoff
 SIGNOFF_FLAGS=--release` at 174f08c, in the clone of the eighth, whose tile
 was up to date by content. The tile gave SIGNOFF PASS (setup +14.5 ps,
-hold +4.8 ps); the slice ran from synthesis through a clean global route
-(setup +47.4 ps at SS, hold +10.0 ps at FF, 22,193 own cells, 101 pins
-over the slew limit) and was in detailed route when recorded, so it has no
-sign-off figure from this run yet.
+hold +4.8 ps); the slice ran from synthesis to GDS (22,193 own cells) and
+its sign-off run passes slack, clocks, IR, LVS, routing and the function
+checks and fails electrical on slew (112 pins); its DRC check, the
+project's checks and flat timing had not ended when recorded. The run is
+not tagged.
 
 The eighth release run (runs/release_try8.rst) is `make signoff
 SIGNOFF_FLAGS=--release` at 982e1f2 with the slice RTL of 15ebb21. Its
