@@ -24,9 +24,9 @@ Time line
 ---------
 
 ``make signoff`` started at 10:26:45. This record holds what the run had
-done when the last commit that changes it was made, at 17:15: the tile
-signed off, the slice routed, through the ECO stage and most of its
-sign-off run (the checks that had not ended are named below). The
+done when the last commit that changes it was made, at 17:56: the tile
+signed off, and the slice routed, through the ECO stage and its sign-off
+run. The
 project's early checks ran beside the slice's sign-off; they, flat timing
 and the late checks had not ended, so this record gives no figure of them.
 
@@ -45,9 +45,8 @@ threads)                                       and 1,777 violations after
                                                end
 slice ECO stage                    15:55       480 s
 slice names, GDS, reports, views   16:03
-slice sign-off (``--release``,     not ended   every check but drc,
-eight jobs)                                    routing and record had
-                                               ended at 17:15
+slice sign-off (``--release``,     17:56       drc passed (3 of 3, 6,548 s); record failed: cell area 5,230.5 um2 against 4,664.2 recorded, 780 excepted endpoints against 782, power 384.62 mW against 373.89 mW, each outside its tolerance of the figures recorded in signoff/ from an earlier run
+eight jobs)
 =================================  ==========  ==========================
 
 Slice stages
@@ -136,27 +135,25 @@ with the figures of the eighth and seventh runs: setup +14.5 ps, hold
 Slice sign-off
 --------------
 
-``signoff run signoff/cdeq_slice.toml --release`` in this run, as far as
-it had gone at 17:15. Passed: size, structure, equiv, design, crossings,
+``signoff run signoff/cdeq_slice.toml --release`` in this run:
+``SIGNOFF FAIL cdeq_slice (not signed off): 27 passed; failed: electrical, record``. Passed: size, structure, equiv, design, crossings,
 placement, rtl, bench (16 of 16), power (385 mW, the tiles included),
 gatesim (24 of 24), parasitics, slack (30 of 30: worst setup +11.5 ps at
 SS and worst hold +1.1 ps at FF, read from the run's ``setup.rpt`` and
 ``hold.rpt`` of each mode and corner), corners, coverage, grid, macros,
 mutants, lvs, clocks (16 of 16, port skew included), constrained,
-exceptions, sdc (23 of 23) and ir (2 of 2: 2.47% and 2.33% of drop from
-the IR logs, against 2.5%). Failed: electrical, on the slew pending row
+exceptions, sdc (23 of 23), ir (2 of 2: 2.47% and 2.33% of drop from
+the IR logs, against 2.5%) and routing (6 of 6). Failed: electrical, on the slew pending row
 alone: 112 pins over 320 ps at SS in func (worst 434.0 ps at
 ``window_repeater68596/A``, the head of ``in_data_q[20]``'s window chain),
 17 at TT and 18 at FF (worst ``fanout_net1450_0_72/A``, the ``scan_en``
-tree), and the same counts in shift mode. Not ended at 17:15: drc, routing
-and record, so the slice has no verdict from this run yet.
+tree), and the same counts in shift mode. drc passed (3 of 3, 6,548 s); record failed: cell area 5,230.5 um2 against 4,664.2 recorded, 780 excepted endpoints against 782, power 384.62 mW against 373.89 mW, each outside its tolerance of the figures recorded in signoff/ from an earlier run.
 
 What is open
 ------------
 
-- The slice's drc, routing and record checks, its verdict, the project's
-  early and late checks and flat timing for this layout: not ended when
-  recorded. Each slice stage writes its database with the hash of its
+- The project's early and late checks and flat timing for this layout:
+  not ended when recorded. Each slice stage writes its database with the hash of its
   inputs, so the same clone's ``make signoff`` takes up from the last
   database written.
 - Slew: 112 pins at SS, from the classes traced above (pending row
