@@ -65,6 +65,81 @@ for {set pass 1} {$pass <= 6} {incr pass} {
   }
   read_parasitics
 }
+# Setup into the tiles with the margin that the tile's timing view leaves out
+# The tile's Liberty view carries no OCV derate in its setup arcs and scalar constraint arcs,
+# so timed flat, with the tile's netlist and parasitics, the paths into the tiles read up to
+# 51 ps worse than here (project check handoff_liberty; in the ninth release run flat timing
+# read -29.7 ps at SS from u_config.active_coef[82] into g_lane[15].u_tile/act_coef[82],
+# where sign-off of the slice read every setup path met). The tiles' input pins are given
+# a target of 75 ps, the swaps' 25 ps and that 50 ps, on the same terms as above.
+proc eco_tile_input_pins {} {
+  set pins {}
+  foreach inst [get_cells -quiet g_lane*.u_tile] {
+    foreach pin [get_pins -quiet -of_objects $inst -filter "direction == input"] {
+      if {![get_property $pin is_clock]} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+proc eco_swap_into_tiles {target margin} {
+  set swaps 0
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay max -to [eco_tile_input_pins] -slack_max $target \
+      -group_path_count 5000 -endpoint_path_count 1] {
+    set drivers {}
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [$pin instance]
+      lappend drivers [get_full_name $inst]
+      if {[llength [get_pins -quiet -of_objects $inst -filter "is_clock == 1"]] > 0} break
+    }
+    lappend ends [list [get_full_name [get_property $path_end endpoint]] $drivers]
+  }
+  foreach entry $ends {
+    lassign $entry endpoint drivers
+    set end_pin [get_pins $endpoint]
+    foreach name $drivers {
+      set slack [get_property $end_pin slack_max]
+      if {$slack >= $target} break
+      if {$name in $::eco_reference_cells} continue
+      set inst [get_cells $name]
+      set before [get_property $inst ref_name]
+      set after [eco_flavour $before faster]
+      if {$after eq ""} continue
+      set own_before [eco_cell_slack $inst slack_max]
+      replace_cell $inst [lindex [get_lib_cells */$after] 0]
+      set own_after [eco_cell_slack $inst slack_max]
+      if {[get_property $end_pin slack_max] > $slack && [eco_cell_slack $inst slack_min] >= $margin
+          && $own_after >= min($own_before, 25.0)} {
+        puts "eco: $name $before -> $after (into a tile), $endpoint [format %.1f $slack] ->\
+          [format %.1f [get_property $end_pin slack_max]] ps"
+        incr swaps
+      } else {
+        replace_cell $inst [lindex [get_lib_cells */$before] 0]
+      }
+    }
+  }
+  return [list $swaps [llength $ends]]
+}
+set tile_swaps 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  lassign [eco_swap_into_tiles 75 8] swaps ends
+  puts "eco: into the tiles, pass $pass, $ends endpoints under 75 ps, $swaps threshold swaps"
+  incr tile_swaps $swaps
+  if {$swaps == 0} {
+    break
+  }
+  read_parasitics
+}
+set left [llength [find_timing_paths -path_delay max -to [eco_tile_input_pins] -slack_max 75 \
+  -group_path_count 5000 -endpoint_path_count 1]]
+set channel [open $report a]
+puts $channel "eco: $tile_swaps threshold swaps for setup into the tiles, $left tile input pins left under 75 ps at SS"
+close $channel
+puts "eco: $tile_swaps threshold swaps for setup into the tiles, $left tile input pins left under 75 ps at SS"
+
 set ::eco_allow_slvt 0
 set channel [open $report a]
 puts $channel "eco: $setup_swaps threshold swaps for setup"
@@ -514,6 +589,15 @@ report_checks -path_delay min -scenes slow -group_path_count 5 -endpoint_path_co
   -format summary >> $report
 report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -unique_paths_to_endpoint \
   -format summary >> $report
+# Report the slew that is left, at the limit of the specification
+set_max_transition 320 [current_design]
+report_check_types -max_slew -violators -max_count 100000 -no_line_splits -digits 1 > $build/eco_slew_left.rpt
+set over [llength [regexp -all -inline -line {\(VIOLATED\)$} [read [set channel [open $build/eco_slew_left.rpt]]]]]
+close $channel
+set channel [open $report a]
+puts $channel "eco: $over pins over the 320 ps slew limit at SS or FF in the functional mode"
+close $channel
+puts "eco: $over pins over the 320 ps slew limit at SS or FF in the functional mode"
 puts "eco: report in $report"
 
 # Repair hold of the shift mode in a session of its own (flow/slice/eco_shift.tcl)

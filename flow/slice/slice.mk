@@ -99,7 +99,7 @@ slice-place: slice-floorplan
 	$(call slice_stage,$(SLICE_BUILD)/3_3_place.odb,$(SLICE_FLOW)/place.tcl,$(SLICE_BUILD)/3_2_duplicate.odb,$(SLICE_SETUP) $(SLICE_FLOW)/repeaters.tcl $(SLICE_FLOW)/areas.tcl)
 
 # Clock tree, global and detailed routing, fill, timing and GDS
-.PHONY: slice-cts slice-global-route slice-route slice-eco slice-names slice-final slice-gds
+.PHONY: slice-cts slice-global-route slice-route slice-slew slice-eco slice-names slice-final slice-gds
 
 SLICE_LATE = $(SLICE_SETUP) $(SLICE_TILE_VIEWS)/cdeq_tile_ff.lib $(SLICE_FLOW)/areas.tcl $(SLICE_FLOW)/hold_trim.tcl
 SLICE_MODE_SDC = $(SLICE_PROJECT)/constraints/cdeq_slice_func.sdc $(SLICE_PROJECT)/constraints/cdeq_slice_shift.sdc
@@ -113,9 +113,15 @@ slice-global-route: slice-cts
 slice-route: slice-global-route
 	$(call slice_stage,$(SLICE_BUILD)/5_2_route.odb,$(SLICE_FLOW)/route.tcl,$(SLICE_BUILD)/5_1_global_route.odb,$(SLICE_LATE))
 
-# Repair the last hold misses by threshold swaps on the extracted layout
-slice-eco: slice-route
-	$(call slice_stage,$(SLICE_BUILD)/5_2_eco.odb,$(SLICE_FLOW)/eco.tcl,$(SLICE_BUILD)/5_2_route.odb,$(SLICE_LATE) \
+# Repair the slew misses of the extracted layout by sizing drivers and splitting nets,
+# and route the changed nets again
+slice-slew: slice-route
+	$(call slice_stage,$(SLICE_BUILD)/5_2_slew.odb,$(SLICE_FLOW)/eco_slew.tcl,$(SLICE_BUILD)/5_2_route.odb,$(SLICE_LATE) \
+	  $(SLICE_FLOW)/extract.tcl $(SLICE_PROJECT)/constraints/cdeq_slice_func.sdc)
+
+# Repair the last setup and hold misses by threshold swaps on the extracted layout
+slice-eco: slice-slew
+	$(call slice_stage,$(SLICE_BUILD)/5_2_eco.odb,$(SLICE_FLOW)/eco.tcl,$(SLICE_BUILD)/5_2_slew.odb,$(SLICE_LATE) \
 	  $(SLICE_FLOW)/extract.tcl $(SLICE_FLOW)/eco_shift.tcl $(SLICE_PROJECT)/flow/common/eco.tcl \
 	  $(SLICE_PROJECT)/constraints/cdeq_slice_func.sdc $(SLICE_PROJECT)/constraints/cdeq_slice_shift.sdc)
 
