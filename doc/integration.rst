@@ -9,17 +9,18 @@ edge to its east edge. The function, the registers and the behaviour of each
 reset are given in the specification and the interface specification. These
 notes tell you what the DSP top must provide around the slice.
 
-Figures marked with a run come from that run's record in ``runs/``. Slice
-route 2 is the routed slice at commit aacbf29, and its sign-off run was made at
-d52540c. Tile route 4 is the routed tile, signed off at 416cd37 (tile route 3
-before it, at f4c833a). The slice is not signed off, so every figure of the
+Figures marked with a run come from that run's record in ``runs/``. The ninth
+release run built both levels at 174f08c with ``make signoff
+SIGNOFF_FLAGS=--release``: its tile is signed off (SIGNOFF PASS), and its
+slice's sign-off fails on slew and on the record of its main figures
+(runs/release_try9.rst). The slice is not signed off, so every figure of the
 slice below can still move.
 
 
 Outline and pins
 ----------------
 
-The outline is a rectangle of 1,124.3 um by 212.8 um (slice route 2). Signals
+The outline is a rectangle of 1,124.3 um by 212.8 um (ninth release run). Signals
 use M1 to M7 inside the slice. M8 and M9 carry power only, and the chip may
 route over the slice on M8 and above only where its own grid allows.
 
@@ -48,7 +49,7 @@ specification.
 .. figure:: slice_pin_map.png
    :width: 100%
 
-   Pin groups of slice route 2 by edge, drawn 6 um outside the outline:
+   Pin groups of the ninth release run by edge, drawn 6 um outside the outline:
    samples (blue, south), core clock and reset (red, south centre and west),
    outputs (green, north), pass-through (purple, west and east, top of the
    die), register port (orange, west) and scan (brown, west).
@@ -126,15 +127,18 @@ The slice is timed with a ``BUFx2_ASAP7_75t_R`` driving every data input, a
 Your drivers must be no weaker and your loads no heavier than these. The clock
 pins' loads are in the clock table below.
 
-The slice is not signed off against these budgets yet; its open items are
-listed in the project's README. Its Liberty views are optimistic: the
-project's Liberty check, which compares them with flat timing, found them
-up to 51 ps optimistic in setup at SS and up to 46 ps in hold (seventh
-release run), because the views' arcs carry no OCV derate,
-their earliest arrival equals their latest, and the tile's constraint arcs
-are scalar. Time the slice in the chip from its netlist and SPEF of the
-hand-off, or add 51 ps of setup and 46 ps of hold margin at every slice
-input that you time from the views.
+In the ninth release run the slice's sign-off met every budget of this table
+in both modes at SS, TT and FF, with a worst setup slack of +11.5 ps at SS
+and a worst hold slack of +1.1 ps at FF; the slice is not signed off for the
+reasons that the project's README lists. Its Liberty views are optimistic at the inputs: the
+project's Liberty check, which compares them with flat timing, found the
+slice view up to 42.7 ps optimistic in setup and up to 46.8 ps in hold at SS
+(29.1 ps and 29.0 ps at FF), and its output arrivals within the tolerance
+(ninth release run), because the views' arcs carry no OCV derate, their
+earliest arrival equals their latest, and the tile's constraint arcs are
+scalar. Time the slice in the chip from its netlist and SPEF of the hand-off,
+or add 43 ps of setup and 47 ps of hold margin at every slice input that you
+time from the views.
 
 ``out_data`` follows the input word that produced it by exactly 11 core
 cycles, in every lane and every configuration (slice bench, workload run). The
@@ -154,9 +158,8 @@ clock must be free-running and must keep running while either reset is
 asserted.
 
 The table below is written by ``scripts/slice_clocking.py`` from the slice's
-Liberty views and its sign-off report. The figures now in it come from slice
-route 2 and its sign-off run at d52540c, which is not the final run. Run the
-script again on the final run's views and report, and commit the result with
+Liberty views and its sign-off report, here those of the ninth release run.
+Run it again on a later run's views and report, and commit the result with
 the run that made it:
 
 ::
@@ -166,9 +169,7 @@ the run that made it:
 .. include:: slice_clocking.inc
 
 The views hold no TT corner, so the TT rows give only the sign-off run's
-arrival. Note that the fast view's longest clock tree path (583.4 ps) is
-longer than the slow view's (575.6 ps), which has not been explained yet.
-Balance the chip's ``core_clk`` tree so that the eight slices' mean arrivals
+arrival. Balance the chip's ``core_clk`` tree so that the eight slices' mean arrivals
 match. The eight slices exchange data only through the MIMO equalizer and the
 pass-through, whose budgets above are the interface.
 
@@ -259,23 +260,22 @@ must give at least this.
      - Power
      - Run
    * - one tile
-     - 18.50 mW
-     - tile sign-off at 416cd37 (tile route 4)
-   * - one slice, 16 tiles at 18.46 mW each and the top
-     - 372.23 mW
-     - slice sign-off at d52540c (slice route 2)
+     - 18.63 mW
+     - tile sign-off, ninth release run
+   * - one slice, 16 tiles at 18.63 mW each and the top
+     - 384.62 mW
+     - slice sign-off, ninth release run
    * - of which the top's own cells
-     - 76.86 mW
-     - slice sign-off at d52540c
+     - 86.48 mW
+     - slice sign-off, ninth release run
 
 The activity is that of the slice bench's workload run, a sustained stream of
 dispersed 16QAM with ``in_valid`` always high, over 1,091.8 ns. Eight slices
-therefore draw about 2.98 W on this workload.
+therefore draw about 3.08 W on this workload.
 
 Static IR drop is limited to 3% per rail at TT, 21 mV of 0.70 V, from the bumps
 to the cells. The levels' drops add, so the limit is shared between them: 0.5%
-for the tile and 2.5% for the slice. The tile meets its share and the slice
-does not yet.
+for the tile and 2.5% for the slice. Both meet their shares.
 
 .. list-table:: Static IR drop per level
    :header-rows: 1
@@ -287,21 +287,14 @@ does not yet.
      - Fed at, run
    * - tile
      - 0.5% (3.5 mV)
-     - 0.278%, 0.298%
+     - 0.320%, 0.289%
      - where the slice's M6 straps, 5.4 um apart, cross the tile's M5 stripes,
-       2.7 um apart (tile sign-off at 416cd37)
+       2.7 um apart (tile sign-off, ninth release run)
    * - slice
      - 2.5% (17.5 mV)
-     - 7.36%, 7.87%
+     - 2.47%, 2.33%
      - the bumps above, down to each tile's feed points and the top's own
-       cells (slice sign-off at d52540c)
-
-The slice's grid has since been strengthened (M5 every 2.7 um, 1.8 um M8
-straps, three M9 straps of 1.8 um under every bump column, and M6 and M7
-straps over the tiles, with a wide M6 pair over each tile's middle row). A
-scratch copy of slice route 2's layout with that grid and tile route 4's
-abstract reads 2.85% on VDD, over the slice's 2.5%, and 2.19% on VSS
-(runs/slice_ir_grid.rst).
+       cells (slice sign-off, ninth release run)
 
 Scan
 ----
@@ -312,7 +305,7 @@ Shift at 250 MHz with ``scan_en`` at 1 and both resets inactive. The scan
 outputs are tied to 0 in the RTL, so build test patterns from the final
 netlist, in which the flow has stitched the chains.
 
-.. list-table:: Scan chains (slice route 2 with tile route 3)
+.. list-table:: Scan chains (ninth release run)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -330,25 +323,25 @@ netlist, in which the flow has stitched the chains.
      - the other chain of tile *t*
    * - 32 to 35
      - ``core_clk``
-     - 600, 603, 601, 600
+     - 602, 602, 604, 601
      - the slice's own ``core_clk`` flops
    * - 36
      - ``cfg_clk``
-     - 216
+     - 217
      - the slice's own ``cfg_clk`` flops
 
 The longest chain has 1,213 flops, so one load takes 4.85 us at 250 MHz. The
 project's scan shift simulation passes a pattern through all 37 chains of the
-slice route 2 netlist with the tile route 3 netlists.
+ninth release run's slice netlist with its tile netlists.
 
 ``scan_in`` and ``scan_out`` have a budget of 1.6 ns in ``shift`` mode.
 ``scan_en`` is held by case analysis in both sign-off modes, so no sign-off
 check times it. The slice drives it to every scan flop through a tree of
-BUFx16f. At slice route 1, before that tree was built, it reached the far tiles
-3.3 ns after the port, and the delay through the tree has not been measured
-on the routed slice (design review, row 19). Change ``scan_en`` only while the
-clocks are stopped, or with at least one full 4 ns cycle before the next
-active edge, until that delay is measured.
+BUFx16f, and the project's flat timing times it in a mode of its own: with
+an input delay of 1.6 ns against both clocks at 4 ns, it reaches every
+scan flop of the slice and of the tiles with at least 856.5 ps to spare at
+SS and meets hold by at least 328.4 ps at FF (ninth release run). Give
+``scan_en`` that budget.
 
 
 Reach
@@ -399,8 +392,8 @@ Deviations from the requirements
      - The pass-through runs in a band of its own north of the tiles, which
        costs 34.56 um of the die's 212.8 um of height (design review, row 18).
    * - A top of about 12,000 cells.
-     - About 7,100 cells synthesized (7,076) and 23,223 routed with the
-       repeaters, port buffers and clock tree (slice route 2), under the
+     - About 7,100 cells synthesized (7,128) and 22,194 placed with the
+       repeaters, port buffers and clock tree (ninth release run), under the
        24,000 ceiling (design review, row 20).
 
 

@@ -24,11 +24,13 @@ Time line
 ---------
 
 ``make signoff`` started at 10:26:45. This record holds what the run had
-done when the last commit that changes it was made, at 17:56: the tile
-signed off, and the slice routed, through the ECO stage and its sign-off
-run. The
-project's early checks ran beside the slice's sign-off; they, flat timing
-and the late checks had not ended, so this record gives no figure of them.
+done at 17:56: the tile signed off, and the slice routed, through the ECO
+stage and its sign-off run. The project's early checks ran beside the
+slice's sign-off and ended at 17:51. The late checks (hand-off tables,
+flat timing, clock report, the checks' own tests) were stopped with the
+session before they began; they ran on the same build from 19:05 the next
+day, with ``make signoff-checks CHECK_TARGETS="handoff-doc flat-timing
+clock-report checks-test" CHECKS_STA_JOBS=4`` in the same clone.
 
 =================================  ==========  ==========================
 Step                               ended       time
@@ -45,7 +47,7 @@ threads)                                       and 1,777 violations after
                                                end
 slice ECO stage                    15:55       480 s
 slice names, GDS, reports, views   16:03
-slice sign-off (``--release``,     17:56       drc passed (3 of 3, 6,548 s); record failed: cell area 5,230.5 um2 against 4,664.2 recorded, 780 excepted endpoints against 782, power 384.62 mW against 373.89 mW, each outside its tolerance of the figures recorded in signoff/ from an earlier run
+slice sign-off (``--release``,     17:56       drc passed (3 of 3, 6,548 s); record failed: cell area 5,230.5 um2 against 4,664.2 recorded, 780 excepted endpoints against 782, power 384.62 mW against 373.89 mW, setup slack +11.5 ps against -42.1 ps recorded, each outside its tolerance of the figures that runs/signoff.csv holds from slice route 6
 eight jobs)
 =================================  ==========  ==========================
 
@@ -147,14 +149,88 @@ the IR logs, against 2.5%) and routing (6 of 6). Failed: electrical, on the slew
 alone: 112 pins over 320 ps at SS in func (worst 434.0 ps at
 ``window_repeater68596/A``, the head of ``in_data_q[20]``'s window chain),
 17 at TT and 18 at FF (worst ``fanout_net1450_0_72/A``, the ``scan_en``
-tree), and the same counts in shift mode. drc passed (3 of 3, 6,548 s); record failed: cell area 5,230.5 um2 against 4,664.2 recorded, 780 excepted endpoints against 782, power 384.62 mW against 373.89 mW, each outside its tolerance of the figures recorded in signoff/ from an earlier run.
+tree), and the same counts in shift mode. drc passed (3 of 3, 6,548 s); record failed: cell area 5,230.5 um2 against 4,664.2 recorded, 780 excepted endpoints against 782, power 384.62 mW against 373.89 mW, setup slack +11.5 ps against -42.1 ps recorded, each outside its tolerance of the figures that runs/signoff.csv holds from slice route 6.
+
+Project checks
+--------------
+
+Early checks (``checks_early.log``, 16:06:43 to 17:51):
+
+- power-sources-check: both configurations' power sources match the grid
+  (441 VDD and 462 VSS tile feed points).
+- handoff-check: the LEF checks pass at both levels (slice 2,526 pins,
+  1,124.334 x 212.76 um, 86.7 um2 under the locked die area; tile 730 pins,
+  58.428 x 116.91 um), and so does the tile view check. ``handoff_liberty``
+  fails, as its pending row says: 38 of 100 figures of the Liberty views
+  differ from flat timing by more than the tolerance. At SS the slice view's
+  setup figures are 7 of 7 off (worst +42.7 ps optimistic, ``pt_in_data[639]``)
+  and its hold figures 5 of 7 (worst +46.8 ps, ``in_data[0]``); the tile
+  view's setup figures 7 of 8 (worst +36.4 ps,
+  ``g_lane[15].u_tile/act_coef[95]``). At FF: slice setup +29.1 ps and hold
+  +29.0 ps, tile setup +25.0 ps.
+- floorplan-check: every check passes on the placed tile (two scan chains,
+  1,213 and 1,212 flops).
+- scan-shift: tile, 2 chains, pattern back after 1,213 and 1,212 cycles;
+  slice, 37 chains (the 32 of the tiles and its own of 602, 602, 604, 601 and
+  217 flops), 41,426 flops, every pattern back; SCAN PASS at both levels.
+- four-state: the slice RTL (Icarus compile 4,564 s) and the slice netlist
+  with the tiles' netlists: no output X or Z after both resets, STATUS 100
+  and then 000 after the swap.
+- block-figures: PASS at both levels. Tile 27,986 cells, 25.77% SLVT,
+  62.81% of the core; slice 22,194 cells, 4.82% SLVT, 48.73% of the core,
+  15 channels of 9.828 um.
+- handoff-test: LEF test 12 of 12, tile view test 4 of 4, Liberty test 4 of 4.
+
+Late checks (``make signoff-checks``, from 19:05:06):
+
+- handoff-doc: the tables of the integration notes written from this run
+  (10 stages, no duplicated register).
+- flat-timing: FAIL in 1 of 6 runs. Func at SS: setup -29.7 ps (TNS
+  -307.8 ps) from ``u_config.active_coef[82]`` through
+  ``g_lane[15].u_tile/act_coef[82]`` to the tile's ``act_coef_q[82]``: the
+  register's inverter, four configuration repeaters (BUFx12f, 43.6, 151.5,
+  110.4 and 140.2 ps), the tile's input buffer (112.4 ps) and its HB3 hold
+  cell (79.4 ps). Hold at SS +18.3 ps, setup out of the tiles +249.7 ps.
+  Func at FF: setup +115.1 ps, hold +6.0 ps (inside ``g_lane[11].u_tile``,
+  ``valid_q[9]`` to a scan input). Shift and scan_en pass at both corners.
+  The slice's sign-off, through the tile's Liberty view, read every setup
+  path met (worst +11.5 ps), so flat timing reads this endpoint at least
+  41.2 ps worse than the view does, within the 51 ps that the pending row
+  ``handoff_liberty`` gives.
+- clock-report: PASS at SS and FF. core_clk at SS: 41,209 registers,
+  insertion 625.4 to 778.6 ps (2,409 in the slice, 655.6 to 703.3 ps);
+  cfg_clk 217 registers, 116.3 to 121.2 ps.
+- checks-test (19:47:25 to 20:57): scan shift test 8 of 8, four state test
+  5 of 5, flat timing test 13 of 14, clock report test 6 of 6, block figures
+  test 6 of 6, doc tables test all passed, power sources test 4 of 4. The
+  flat timing test's one miss is its case ``signed_off_levels``, which
+  expects flat timing to pass on this run's sign-off folders and reads the
+  -29.7 ps above.
+
+Slew traced in sign-off
+-----------------------
+
+The 112 pins at SS lie on 57 nets (read with OpenSTA on sign-off's layout
+and SS parasitics): 24 INVx1 at the heads of the window chains of
+``in_data_q[18]`` to ``[30]`` and ``[736]`` to ``[751]`` and one INVx2
+(``in_data_q[58]``), 23 pass-through INVx3 on spans of about 140 um (M6 and
+M7, ``pass_wire*``), one BUFx2 port buffer (``input1477`` to
+``g_lane[2].u_tile/scan_in[0]``), 6 configuration repeater spans behind
+BUFx12f (three loads each, 263 um of M6 and M7 on ``config_wire67523``),
+and 2 nets of the ``scan_en`` tree behind BUFx16f (``net72850``, 22 loads
+on 112 um mostly of M2 and M3; ``net74512``, one load 163 um away).
+Resized one at a time on the same parasitics, the next larger inverter or
+buffer that meets 290 ps mends the first 49 (INVx1 to INVx2, INVx3 to
+INVx4 to INVx8, BUFx2 to BUFx3); BUFx24 leaves the other 8 at 309 to
+364 ps, since their wires, not their drivers, take the time. The same
+slews at TT and FF on those 8 nets show it too. The flow's own extraction
+of the routed database gave the same figures.
 
 What is open
 ------------
 
-- The project's early and late checks and flat timing for this layout:
-  not ended when recorded. Each slice stage writes its database with the hash of its
-  inputs, so the same clone's ``make signoff`` takes up from the last
-  database written.
-- Slew: 112 pins at SS, from the classes traced above (pending row
-  ``slew``); none of the ECO stage's steps repairs slew.
+- Slew: 112 pins at SS (pending row ``slew``); the slew repair stage of the
+  tenth release run (runs/release_try10.rst) acts on the nets traced above.
+- Flat timing into the tiles at SS: -29.7 ps (pending row ``flat_timing``).
+- Record: the figures of runs/signoff.csv are from slice route 6, and need
+  a run with ``--record`` on the layout that is released.
