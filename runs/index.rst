@@ -452,11 +452,21 @@ fill. The record of each run is linked in the first column.
      - not recorded
    * - `Release, ninth try <release_try9.rst>`_
      - tile and slice
-     - make signoff SIGNOFF_FLAGS=--release at 174f08c (core reset flag's echo count) in the eighth run's clone, tile up to date by content; tile SIGNOFF PASS; slice routed, through the ECO stage and its sign-off but drc, routing and record when recorded: slack, clocks, ir, lvs pass, electrical fails on slew (112 pins)
+     - make signoff SIGNOFF_FLAGS=--release at 174f08c (core reset flag's echo count) in the eighth run's clone, tile up to date by content; tile SIGNOFF PASS; slice SIGNOFF FAIL on electrical (slew, 112 pins) and record (figures moved from slice route 6's); slack, clocks, ir, lvs, drc and routing pass; flat timing -29.7 ps at SS func
      - slice sign-off +11.5; global route +47.4
      - 0.0 (sign-off)
      - +1.1 (FF, sign-off)
      - 0 (slice)
-     - 0 routing violations; sign-off drc not ended
+     - sign-off routing, drc and lvs pass
      - 22,193 (slice own, ECO stage)
+     - not recorded
+   * - `Release, tenth try <release_try10.rst>`_
+     - slice
+     - slew repair stage (drivers sized on the extracted routed layout, 8 nets split, changed nets routed again) and the ECO stage's 75 ps setup target at the tiles' inputs, at 04dacb2 on the ninth run's routed slice; under way when recorded
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 22,201 (slice own, slew stage)
      - not recorded
