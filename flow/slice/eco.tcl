@@ -589,6 +589,69 @@ report_checks -path_delay min -scenes slow -group_path_count 5 -endpoint_path_co
   -format summary >> $report
 report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -unique_paths_to_endpoint \
   -format summary >> $report
+# Swap the drivers of the pins still over the slew limit towards a faster flavour
+# A swap keeps every pin shape, so no wire is touched. Judged on the extracted wires, a swap
+# is kept where every load of the net comes under 310 ps at both corners and hold at the
+# cell stays at 10 ps or more (or no worse than before). In the tenth release run the slew
+# repair stage left one pin at 322.6 ps (pass_repeater64157/A) once its nets were routed again.
+proc eco_net_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set value [get_property $pin slew_max]
+    if {$value ne "" && $value > $worst} {
+      set worst $value
+    }
+  }
+  return $worst
+}
+set_max_transition 320 [current_design]
+report_check_types -max_slew -violators -max_count 100000 -no_line_splits -digits 1 > $build/eco_slew_before.rpt
+set slew_swaps 0
+set slew_nets {}
+set channel [open $build/eco_slew_before.rpt]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      dict set slew_nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+  }
+}
+close $channel
+foreach name [dict keys $slew_nets] {
+  set net [get_nets $name]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} continue
+  set inst [$driver instance]
+  set before [get_property $inst ref_name]
+  set slew_before [eco_net_slew $net]
+  set hold_before [eco_cell_slack $inst slack_min]
+  set master $before
+  while {[set faster [eco_flavour $master faster]] ne ""} {
+    replace_cell $inst [lindex [get_lib_cells */$faster] 0]
+    set master $faster
+    if {[eco_net_slew $net] <= 310.0} break
+  }
+  set slew_after [eco_net_slew $net]
+  set hold_after [eco_cell_slack $inst slack_min]
+  if {$master ne $before && $slew_after <= 310.0 && $hold_after >= min($hold_before, 10.0)} {
+    puts [format "eco: %s %s -> %s for slew, %s %.1f -> %.1f ps" [get_full_name $inst] $before $master $name \
+      $slew_before $slew_after]
+    incr slew_swaps
+  } else {
+    replace_cell $inst [lindex [get_lib_cells */$before] 0]
+    puts [format "eco: no faster flavour of %s (%s) brings %s under 310 ps (%.1f ps)" [get_full_name $inst] $before \
+      $name $slew_before]
+  }
+}
+set channel [open $report a]
+puts $channel "eco: $slew_swaps threshold swaps for slew"
+close $channel
+puts "eco: $slew_swaps threshold swaps for slew"
+if {$slew_swaps > 0} {
+  write_db $::env(STAGE_ODB)
+}
+
 # Report the slew that is left, at the limit of the specification
 set_max_transition 320 [current_design]
 report_check_types -max_slew -violators -max_count 100000 -no_line_splits -digits 1 > $build/eco_slew_left.rpt
