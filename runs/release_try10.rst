@@ -23,9 +23,9 @@ later commits that change documents and run records alone.
 Time line
 ---------
 
-``make slice-eco`` started at 19:48 in the clone of the ninth run. This
-record holds what the run had done when the commit that last changes it was
-made.
+``make slice-eco`` started at 19:48 in the clone of the ninth run, at
+04dacb2, and again at 21:15 at e1a06c4 for the ECO stage alone. This record
+holds what the run had done when the commit that last changes it was made.
 
 Slew repair stage
 -----------------
@@ -54,10 +54,43 @@ mode:
   wires for the incremental route.
 
 Detailed route of the changed nets, at twelve threads: 2,153 violations
-after iteration 0 (about 35 minutes, 27 to 29 GB), 907 after iteration 1.
+after iteration 0 (about 35 minutes, 27 to 29 GB), 907 after iteration 1,
+5 after iteration 3 and 0 after the fourth; 73 min in all, peak 29.5 GB.
+No antenna violation. The stage wrote ``5_2_slew.odb`` in 4,736 s.
+
+ECO stage
+---------
+
+The first ECO stage of this run (e1a06c4's swaps for slew not yet in it)
+read, on its own extraction of ``5_2_slew.odb``: setup at SS -20.2 ps
+(TNS -27.9), hold at FF -9.6 ps (TNS -30.2), 22,201 own cells. It made 61
+threshold swaps for setup into the tiles (2 tile input pins left under the
+75 ps target), 10 for setup, 36 for hold, 4 clock buffer swaps for hold and
+63 for port skew (2,050 port registers from -19.7 to +35.2 ps of their mean
+to -18.0 to +19.6 ps), and reported one pin left over the slew limit:
+``pass_repeater64157/A`` at 322.6 ps, whose pass-through net the stage had
+not resized (under 290 ps before it) and which the router took a longer way
+once its neighbours were routed again. The stage of e1a06c4, run again
+(627 s), adds one swap for it (``_5203_``, INVx3 RVT to LVT: 322.6 to
+288.9 ps) and reports no pin over 320 ps at SS or FF in the functional
+mode. The shift mode needs no swap (hold at FF +10.6 ps).
+
+.. image:: release_try10.png
+   :width: 100%
+
+The picture is the slice of this run after the ECO stage
+(``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py`` on
+``5_3_final.odb``).
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS="--release --record"`` started at 21:27 in the
+same clone at faba94a, which takes the slew row off the pending list; every
+slice stage up to ``5_2_eco.odb`` was up to date by content.
 
 What is open
 ------------
 
-The rest of the run: detailed route, the ECO stage, names, GDS, views, both
-levels' sign-off with ``--release --record`` and the project's checks.
+The slice's names, GDS and views, both levels' sign-off with ``--release
+--record`` and the project's checks, under way when recorded.
