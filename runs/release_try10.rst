@@ -68,9 +68,9 @@ threshold swaps for setup into the tiles (2 tile input pins left under the
 75 ps target), 10 for setup, 36 for hold, 4 clock buffer swaps for hold and
 63 for port skew (2,050 port registers from -19.7 to +35.2 ps of their mean
 to -18.0 to +19.6 ps), and reported one pin left over the slew limit:
-``pass_repeater64157/A`` at 322.6 ps, whose pass-through net the stage had
-not resized (under 290 ps before it) and which the router took a longer way
-once its neighbours were routed again. The stage of e1a06c4, run again
+``pass_repeater64157/A`` at 322.6 ps, on a pass-through net that was not in
+the slew stage's list (under 290 ps before it); why its slew rose in the
+incremental route was not traced. The stage of e1a06c4, run again
 (627 s), adds one swap for it (``_5203_``, INVx3 RVT to LVT: 322.6 to
 288.9 ps) and reports no pin over 320 ps at SS or FF in the functional
 mode. The shift mode needs no swap (hold at FF +10.6 ps).
