@@ -9,18 +9,19 @@ edge to its east edge. The function, the registers and the behaviour of each
 reset are given in the specification and the interface specification. These
 notes tell you what the DSP top must provide around the slice.
 
-Figures marked with a run come from that run's record in ``runs/``. The ninth
-release run built both levels at 174f08c with ``make signoff
-SIGNOFF_FLAGS=--release``: its tile is signed off (SIGNOFF PASS), and its
-slice's sign-off fails on slew and on the record of its main figures
-(runs/release_try9.rst). The slice is not signed off, so every figure of the
-slice below can still move.
+Figures marked with a run come from that run's record in ``runs/``. The tenth
+release run (runs/release_try10.rst) took the slice of the ninth (RTL of
+174f08c) from its detailed route through the slew repair and ECO stages of
+e1a06c4, and signed off both levels with ``--release`` at faba94a: the tile
+and the slice each give SIGNOFF PASS. The project's flat timing of the slice
+with its tiles still misses setup by 11.0 ps at SS on one input port path
+(section "Timing at the ports").
 
 
 Outline and pins
 ----------------
 
-The outline is a rectangle of 1,124.3 um by 212.8 um (ninth release run). Signals
+The outline is a rectangle of 1,124.3 um by 212.8 um (tenth release run). Signals
 use M1 to M7 inside the slice. M8 and M9 carry power only, and the chip may
 route over the slice on M8 and above only where its own grid allows.
 
@@ -49,7 +50,7 @@ specification.
 .. figure:: slice_pin_map.png
    :width: 100%
 
-   Pin groups of the ninth release run by edge, drawn 6 um outside the outline:
+   Pin groups of the tenth release run by edge, drawn 6 um outside the outline:
    samples (blue, south), core clock and reset (red, south centre and west),
    outputs (green, north), pass-through (purple, west and east, top of the
    die), register port (orange, west) and scan (brown, west).
@@ -127,18 +128,27 @@ The slice is timed with a ``BUFx2_ASAP7_75t_R`` driving every data input, a
 Your drivers must be no weaker and your loads no heavier than these. The clock
 pins' loads are in the clock table below.
 
-In the ninth release run the slice's sign-off met every budget of this table
-in both modes at SS, TT and FF, with a worst setup slack of +11.5 ps at SS
-and a worst hold slack of +1.1 ps at FF; the slice is not signed off for the
-reasons that the project's README lists. Its Liberty views are optimistic at the inputs: the
-project's Liberty check, which compares them with flat timing, found the
-slice view up to 42.7 ps optimistic in setup and up to 46.8 ps in hold at SS
-(29.1 ps and 29.0 ps at FF), and its output arrivals within the tolerance
-(ninth release run), because the views' arcs carry no OCV derate, their
+In the tenth release run the slice's sign-off met every budget of this table
+in both modes at SS, TT and FF, with a worst setup slack of +36.3 ps at SS
+and a worst hold slack of +0.9 ps at FF. Its Liberty views are optimistic at
+the inputs: the project's Liberty check, which compares them with flat
+timing, found the slice view up to 42.7 ps optimistic in setup and up to
+46.8 ps in hold at SS (29.1 ps and 29.0 ps at FF), and its output arrivals
+within the tolerance (tenth release run), because the views' arcs carry no OCV derate, their
 earliest arrival equals their latest, and the tile's constraint arcs are
 scalar. Time the slice in the chip from its netlist and SPEF of the hand-off,
 or add 43 ps of setup and 47 ps of hold margin at every slice input that you
 time from the views.
+
+The project's flat timing of the slice with its tiles reads the same
+constraints, but there the mean clock arrival is taken over every register
+of the flat design, the tiles' included, and lies later than the mean at
+the slice's own registers in the clock table below. In the tenth release
+run the input delay of ``pt_in_data[331]`` counted there from a tile
+register clocked at 724.8 ps at SS, and that path to the pass-through's
+first stage read -11.0 ps, where sign-off reads every setup path met. The
+budgets of this table hold against the mean at the slice's own registers;
+count them from that mean in the chip.
 
 ``out_data`` follows the input word that produced it by exactly 11 core
 cycles, in every lane and every configuration (slice bench, workload run). The
@@ -158,7 +168,7 @@ clock must be free-running and must keep running while either reset is
 asserted.
 
 The table below is written by ``scripts/slice_clocking.py`` from the slice's
-Liberty views and its sign-off report, here those of the ninth release run.
+Liberty views and its sign-off report, here those of the tenth release run.
 Run it again on a later run's views and report, and commit the result with
 the run that made it:
 
@@ -261,13 +271,13 @@ must give at least this.
      - Run
    * - one tile
      - 18.63 mW
-     - tile sign-off, ninth release run
+     - tile sign-off, tenth release run
    * - one slice, 16 tiles at 18.63 mW each and the top
-     - 384.62 mW
-     - slice sign-off, ninth release run
+     - 384.54 mW
+     - slice sign-off, tenth release run
    * - of which the top's own cells
-     - 86.48 mW
-     - slice sign-off, ninth release run
+     - 86.41 mW
+     - slice sign-off, tenth release run
 
 The activity is that of the slice bench's workload run, a sustained stream of
 dispersed 16QAM with ``in_valid`` always high, over 1,091.8 ns. Eight slices
@@ -289,12 +299,12 @@ for the tile and 2.5% for the slice. Both meet their shares.
      - 0.5% (3.5 mV)
      - 0.320%, 0.289%
      - where the slice's M6 straps, 5.4 um apart, cross the tile's M5 stripes,
-       2.7 um apart (tile sign-off, ninth release run)
+       2.7 um apart (tile sign-off, tenth release run)
    * - slice
      - 2.5% (17.5 mV)
      - 2.47%, 2.33%
      - the bumps above, down to each tile's feed points and the top's own
-       cells (slice sign-off, ninth release run)
+       cells (slice sign-off, tenth release run)
 
 Scan
 ----
@@ -305,7 +315,7 @@ Shift at 250 MHz with ``scan_en`` at 1 and both resets inactive. The scan
 outputs are tied to 0 in the RTL, so build test patterns from the final
 netlist, in which the flow has stitched the chains.
 
-.. list-table:: Scan chains (ninth release run)
+.. list-table:: Scan chains (tenth release run)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -332,15 +342,15 @@ netlist, in which the flow has stitched the chains.
 
 The longest chain has 1,213 flops, so one load takes 4.85 us at 250 MHz. The
 project's scan shift simulation passes a pattern through all 37 chains of the
-ninth release run's slice netlist with its tile netlists.
+tenth release run's slice netlist with its tile netlists.
 
 ``scan_in`` and ``scan_out`` have a budget of 1.6 ns in ``shift`` mode.
 ``scan_en`` is held by case analysis in both sign-off modes, so no sign-off
 check times it. The slice drives it to every scan flop through a tree of
 BUFx16f, and the project's flat timing times it in a mode of its own: with
 an input delay of 1.6 ns against both clocks at 4 ns, it reaches every
-scan flop of the slice and of the tiles with at least 856.5 ps to spare at
-SS and meets hold by at least 328.4 ps at FF (ninth release run). Give
+scan flop of the slice and of the tiles with at least 856.0 ps to spare at
+SS and meets hold by at least 323.7 ps at FF (tenth release run). Give
 ``scan_en`` that budget.
 
 
@@ -392,8 +402,8 @@ Deviations from the requirements
      - The pass-through runs in a band of its own north of the tiles, which
        costs 34.56 um of the die's 212.8 um of height (design review, row 18).
    * - A top of about 12,000 cells.
-     - About 7,100 cells synthesized (7,128) and 22,194 placed with the
-       repeaters, port buffers and clock tree (ninth release run), under the
+     - About 7,100 cells synthesized (7,128) and 22,202 placed with the
+       repeaters, port buffers and clock tree (tenth release run), under the
        24,000 ceiling (design review, row 20).
 
 

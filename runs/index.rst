@@ -459,14 +459,14 @@ fill. The record of each run is linked in the first column.
      - 0 (slice)
      - sign-off routing, drc and lvs pass
      - 22,193 (slice own, ECO stage)
-     - not recorded
+     - 5,230.5 (slice, sign-off)
    * - `Release, tenth try <release_try10.rst>`_
-     - slice
-     - slew repair stage (drivers sized on the extracted routed layout, 8 nets split, changed nets routed again) and the ECO stage's 75 ps setup target at the tiles' inputs, at 04dacb2 on the ninth run's routed slice; under way when recorded
-     - not reached
-     - not reached
-     - not reached
-     - not reached
-     - not reached
-     - 22,201 (slice own, slew stage)
-     - not recorded
+     - tile and slice
+     - the ninth run's routed slice through the slew repair stage (125 drivers sized, 8 nets split, changed nets routed again) and the ECO stage of e1a06c4 (75 ps setup target at the tiles' inputs, one swap for slew); tile and slice SIGNOFF PASS with --release at faba94a; flat timing -11.0 ps at SS func on pt_in_data[331]
+     - slice sign-off +36.3
+     - 0.0 (sign-off)
+     - +0.9 (FF, sign-off)
+     - 0 (slice, incremental route)
+     - sign-off routing, drc and lvs pass
+     - 22,202 (slice, sign-off)
+     - 5,235.4 (slice, sign-off)

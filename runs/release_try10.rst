@@ -17,8 +17,10 @@ the ninth run's routed database, in the same clone:
   the tile view's optimism), and reports the slew that is left.
 
 Every stage before ``5_2_slew.odb`` was up to date by content and was not
-run again. The clone was checked out at 04dacb2 for the stage and then at
-later commits that change documents and run records alone.
+run again. The clone was at 04dacb2 for the slew stage, at e1a06c4 for the
+ECO stage (its swap for slew added), and at faba94a (the slew row off the
+pending list) for the names, GDS, views, sign-off runs and checks; the
+commits between change documents and run records alone.
 
 Time line
 ---------
@@ -50,12 +52,14 @@ mode:
   cells' nets ``net257`` and ``net282``, 306.9 and 306.7 ps; ``net72865``,
   298.5 ps).
 - Legalization moved no changed cell more than 25.7 um
-  (``slew_buffer76179``, the second ``scan_en`` buffer); 266 nets lost their
+  (``slew_buffer76179``, the buffer on the ``scan_en`` tree's ``net72850``);
+  266 nets lost their
   wires for the incremental route.
 
 Detailed route of the changed nets, at twelve threads: 2,153 violations
 after iteration 0 (about 35 minutes, 27 to 29 GB), 907 after iteration 1,
-5 after iteration 3 and 0 after the fourth; 73 min in all, peak 29.5 GB.
+901 after iteration 2, 5 after iteration 3 and 0 after the fourth; 73 min
+in all, peak 29.5 GB.
 No antenna violation. The stage wrote ``5_2_slew.odb`` in 4,736 s.
 
 ECO stage
@@ -85,12 +89,111 @@ The picture is the slice of this run after the ECO stage
 Sign-off
 --------
 
-``make signoff SIGNOFF_FLAGS="--release --record"`` started at 21:27 in the
-same clone at faba94a, which takes the slew row off the pending list; every
-slice stage up to ``5_2_eco.odb`` was up to date by content.
+``make signoff SIGNOFF_FLAGS="--release --record"`` was started at 21:27 in
+the same clone at faba94a, which takes the slew row off the pending list.
+It wrote the slice's names, GDS (``5_3_final.odb``), final timing reports
+and views and assembled the hand-off, but signoff refuses ``--record``
+with ``--release`` ("CI and releases compare figures with the record; write
+it in a run of your own"), so the tile's sign-off stopped at once and the
+target was stopped at 21:37 during the hand-off tables. The flow's final
+report of the func mode reads setup +39.1 ps at SS and hold +2.7 ps at FF,
+22,201 own cells, 5.1% SLVT.
+
+The sign-off runs and the checks were then started by hand in the same
+clone, as ``make signoff`` runs them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 10 40
+
+   * - Run
+     - started
+     - result
+   * - ``signoff run signoff/cdeq_slice.toml --release -j 8``
+     - 21:38
+     - SIGNOFF PASS, 29 passed (about 2 h)
+   * - ``signoff run signoff/cdeq_slice.toml --only placement,power,routing,slack,exceptions,constrained,size,corners,parasitics --record -j 4``
+       in a worktree of the same commit, reading the same build
+     - 21:38
+     - stopped at 21:52 by the machine's memory guard, which stops runs in
+       that folder first
+   * - the same with ``-j 2``
+     - 22:06
+     - SIGNOFF PARTIAL, 9 passed; 13 figures written to
+       ``runs/signoff.csv`` at 23:05, copied into the clone before the
+       release run's record check
+   * - early project checks (``make signoff-checks``)
+     - 21:40
+     - all pass but ``handoff_liberty``
+   * - flat timing and clock report (``CHECKS_STA_JOBS=3``)
+     - 23:07
+     - flat timing FAIL in 1 of 6 runs; clock report PASS
+   * - ``signoff run signoff/cdeq_tile.toml --release -j 3 --out build/signoff/tile_release10``
+     - 23:38
+     - SIGNOFF PASS, 27 passed: setup +14.5 ps, hold +4.8 ps, 18.63 mW, IR 0.320% and 0.289%, record 15 of 15
+
+Slice sign-off (``--release``): ``SIGNOFF PASS cdeq_slice: 29 passed; not
+applicable: lock, frozen, antenna, rebuilt, faults``. Slack 30 of 30 (worst
+setup +36.3 ps at SS, worst hold +0.9 ps at FF, both modes); electrical 13
+of 13: no pin over the slew limit at SS, TT or FF in either mode (worst
+306.7 ps at ``in_data_q[351]$_DFF_P_/D`` at SS, 292.9 ps at
+``wire72869/A`` at TT); clocks 16 of 16 (core_clk port skew 23.2 ps at
+SS against 44.45 ps); IR 2.47% and 2.33%; power 384.54 mW on the workload,
+the 16 tiles at 18.63 mW each included; DRC 3 of 3 (6,049 s); LVS 7 of 7;
+routing 6 of 6; bench 16 of 16; gatesim 24 of 24; mutants 2 of 2; coverage
+3 of 3; record 17 of 17 against the figures written by the run above from
+the same layout (cell area 5,235.4 um2, power 384.54 mW, setup +36.3 ps,
+hold +0.9 ps, 780 excepted endpoints, 7,128 synthesized cells). ``lock`` is
+not applicable in a clone outside the project's folder.
+
+Project checks
+--------------
+
+Early checks (21:40 to 22:02):
+
+- power-sources-check: both configurations match the grid.
+- handoff-check: LEF checks and the tile view check pass;
+  ``handoff_liberty`` fails with 38 of 100 figures off, the same figures
+  as in the ninth run (slice view at SS: setup up to +42.7 ps optimistic at
+  ``pt_in_data[639]``, hold up to +46.8 ps at ``in_data[0]``; tile view at
+  SS: setup up to +36.4 ps at ``g_lane[15].u_tile/act_coef[95]``).
+- floorplan-check: every check passes on the placed tile.
+- scan-shift: SCAN PASS at both levels; the slice's own chains hold 602,
+  602, 604, 601 and 217 flops.
+- four-state: the slice RTL (its Icarus build of the ninth run reused, the
+  inputs unchanged) and the slice netlist: no output X or Z after both
+  resets.
+- block-figures: PASS at both levels; the slice has 22,202 cells, 5.08%
+  SLVT, 48.73% of the core.
+- handoff-test: 12 of 12, 4 of 4 and 4 of 4.
+
+Late checks (flat timing and clock report, 23:07 to 23:57; the
+hand-off tables were written by ``make signoff`` before it was stopped):
+
+- flat-timing: FAIL in 1 of 6 runs. Func at SS: setup -11.0 ps from
+  ``pt_in_data[331]`` to ``u_pass_through.pt_stage1_q[331]``, whose input
+  delay counts from ``g_lane[10].u_tile/g_cluster[1].u_cluster.product_i_q[19]``
+  clocked at 724.8 ps: flat timing reads the same mode constraints, whose
+  budgets count from the register nearest the mean clock arrival over all
+  registers of the design it is given, here the tiles' 38,800 with the
+  slice's own. The paths into the tiles meet at +12.0 ps (-29.7 ps in the
+  ninth run), hold into the tiles +86.9 ps, out of the tiles +248.6 ps of
+  setup and +49.4 ps of hold. Func at FF: setup +114.0 ps (the same
+  ``pt_in_data[331]`` path), hold +6.0 ps (inside ``g_lane[11].u_tile``).
+  Shift and ``scan_en`` pass at both corners; ``scan_en`` reaches every
+  scan flop with at least 856.0 ps of setup at SS and 323.7 ps of hold at
+  FF.
+- clock-report: PASS at SS and FF. core_clk at SS: 41,209 registers,
+  insertion 625.6 to 779.7 ps, mean 724.8 ps over all of them and 678.0 ps
+  over the slice's own 2,409 in this flat session (the sign-off clock
+  table gives 636.0 ps at the slice's own registers); cfg_clk 217 registers,
+  116.3 to 121.2 ps.
 
 What is open
 ------------
 
-The slice's names, GDS and views, both levels' sign-off with ``--release
---record`` and the project's checks, under way when recorded.
+- Flat timing: see above; the pending row ``flat_timing`` gives the
+  figure and its cause.
+- The checks' own tests (``checks-test``) were not run on this build; they
+  ran on the ninth's, with the one listed miss of the flat timing test.
+- The run is not one ``make signoff`` from a clean build (see above).

@@ -13,59 +13,61 @@ copies of a hardened lane tile (`cdeq_tile`) do the arithmetic.
 
 ![Routed tile](runs/tile_route4.png)
 
-![Slice of the ninth release run at global route](runs/release_try9.png)
+![Slice of the tenth release run](runs/release_try10.png)
 
-The design is not signed off. The tile RTL is frozen at commit 497caf4 and
-the slice RTL last changed at 174f08c (the core reset record, specification
-"Core reset flag"). The figures below come from the ninth release run
-(runs/release_try9.rst): `make signoff SIGNOFF_FLAGS=--release` at 174f08c,
-whose tile gives SIGNOFF PASS and whose slice gives SIGNOFF FAIL on two
-checks, electrical (slew: 112 pins over 320 ps at SS) and record (its main
-figures moved from those that `runs/signoff.csv` holds from slice route 6).
-Every other check of the slice's sign-off passes, setup (+11.5 ps at SS),
-hold (+1.1 ps at FF), port skew, IR drop, DRC, LVS and routing among them.
-Of the project's own checks, flat timing of the slice with its 16 tiles
-misses setup by 29.7 ps at SS, and the Liberty check finds 38 of 100
-boundary figures of the views out of its tolerance; the rest pass. Each
-open item is in `signoff/pending` with its cause. The slew repair stage
-(`flow/slice/eco_slew.tcl`) and the ECO stage's setup target at the tiles'
-inputs, added at 04dacb2 against those two misses, are in the tenth release
-run (runs/release_try10.rst).
+The tile RTL is frozen at commit 497caf4 and the slice RTL last changed at
+174f08c (the core reset record, specification "Core reset flag"). Both
+levels are signed off: in the tenth release run (runs/release_try10.rst)
+the tile and the slice each give SIGNOFF PASS with `--release` at faba94a,
+the slice's figures recorded in `runs/signoff.csv` by a run of its own on
+the same layout. That run took the ninth release run's routed slice
+(runs/release_try9.rst, `make signoff` at 174f08c) through the slew repair
+stage (`flow/slice/eco_slew.tcl`, 04dacb2) and the ECO stage of e1a06c4:
+no pin over the slew limit (112 in the ninth), setup +36.3 ps at SS, hold
++0.9 ps at FF. Of the project's own checks, flat timing of the slice with
+its 16 tiles misses setup by 11.0 ps at SS on one input port path whose
+budget flat timing counts from a later reference than sign-off does, and
+the Liberty check finds 38 of 100 boundary figures of the views out of its
+tolerance; both are in `signoff/pending` with their causes, and the rest
+pass.
 
 ## Targets and results
 
-Figures are from the ninth release run (runs/release_try9.rst, `make signoff
-SIGNOFF_FLAGS=--release` at 174f08c, both levels' `--release` sign-off runs
-and the project's checks on the same build) unless a row names another run.
+Figures are from the tenth release run (runs/release_try10.rst: the ninth
+release run's build at 174f08c, its slice taken on from detailed route by
+the slew repair and ECO stages of e1a06c4, both levels' `--release`
+sign-off runs and the project's checks at faba94a) unless a row names
+another run; stages that the tenth run did not repeat give the ninth's
+figures (runs/release_try9.rst).
 The tile's figures repeat those of every release run since tile route 4
 with the hold delay cells behind its input buffers (runs/tile_hold_cells.rst).
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS, tile | 889 ps, slack >= 0 | +14.5 ps (sign-off, SIGNOFF PASS) | ninth release run |
-| Hold at SS and FF, tile | >= 0 | +4.8 ps at FF, the worst corner | ninth release run |
-| Core clock, setup at SS, slice | 889 ps, slack >= 0 | +11.5 ps in sign-off; +47.4 ps at global route | ninth release run |
-| Hold, slice | >= 0 | +1.1 ps at FF, both modes | ninth release run |
-| core_clk port skew, slice | <= 5% of the period (44.45 ps) | passes in sign-off; the ECO stage brings the port registers to -18.3 to +19.8 ps of their mean | ninth release run |
-| Slew, slice | <= 320 ps | 112 pins over at SS in func (worst 434.0 ps at `window_repeater68596/A`), 17 at TT, 18 at FF | ninth release run |
-| Flat timing, slice with 16 tiles | slack >= 0 | func setup at SS -29.7 ps (`u_config.active_coef[82]` into `g_lane[15].u_tile/act_coef[82]`); func at FF, shift and `scan_en` pass; worst hold +6.0 ps at FF | ninth release run |
-| Liberty views against flat timing | within 10 ps or 3% | 38 of 100 figures outside (slice inputs up to 42.7 ps optimistic in setup and 46.8 ps in hold at SS) | ninth release run |
+| Core clock, setup at SS, tile | 889 ps, slack >= 0 | +14.5 ps (sign-off, SIGNOFF PASS) | tenth release run |
+| Hold at SS and FF, tile | >= 0 | +4.8 ps at FF, the worst corner | tenth release run |
+| Core clock, setup at SS, slice | 889 ps, slack >= 0 | +36.3 ps in sign-off (SIGNOFF PASS); +47.4 ps at global route (ninth) | tenth release run |
+| Hold, slice | >= 0 | +0.9 ps at FF, both modes | tenth release run |
+| core_clk port skew, slice | <= 5% of the period (44.45 ps) | 23.2 ps at SS | tenth release run |
+| Slew, slice | <= 320 ps | 0 pins over at SS, TT and FF in both modes (worst 306.7 ps at `in_data_q[351]$_DFF_P_/D` at SS); 112 at SS in the ninth | tenth release run |
+| Flat timing, slice with 16 tiles | slack >= 0 | func setup at SS -11.0 ps (`pt_in_data[331]` to the pass-through's first stage, budget counted from a tile register's clock); into the tiles +12.0 ps (-29.7 ps in the ninth); func at FF (setup +114.0 ps, hold +6.0 ps), shift and `scan_en` pass at SS and FF | tenth release run |
+| Liberty views against flat timing | within 10 ps or 3% | 38 of 100 figures outside (slice inputs up to 42.7 ps optimistic in setup and 46.8 ps in hold at SS) | tenth release run |
 | Throughput | 16 samples per cycle | 16.000 (slice bench, workload) | slice bench, 8f45b50 |
 | Latency | constant, <= 11 cycles | 11 (slice bench, workload) | slice bench, 8f45b50 |
-| Bit-exact against the model | every word | all workload, limits, random and swap vectors match | both benches; slice bench 16 of 16 and gate-level 24 of 24 in the ninth release run's sign-off |
+| Bit-exact against the model | every word | all workload, limits, random and swap vectors match | both benches; slice bench 16 of 16 and gate-level 24 of 24 in the tenth release run's sign-off |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | function checks, ddd4516 |
-| Tile cells | about 26,000 | 26,527 synthesized, 27,986 placed | ninth release run |
-| Slice own cells | 12,000 (limit 24,000) | 7,128 synthesized, 22,194 placed with repeaters, port buffers and clock tree | ninth release run |
-| Tile outline | 1:2, 58% starting utilization | 56.268 x 112.590 um core, 57.96% at the start, 62.81% routed; die 6,830.8 um2 against the 6,831 um2 goal | ninth release run |
-| Slice outline | die area at most 239,300 um2 | 1,124.334 x 212.76 um, 239,213.3 um2 | ninth release run |
-| Channels between tiles | <= 10 um | 9.828 um | ninth release run (block figures) |
-| SLVT share | <= 28% at each level | tile 25.77%, slice 4.82% | ninth release run |
-| Static IR drop, tile | <= 0.5% per rail (its share of 3%) | 0.320% VDD, 0.289% VSS (fed where the slice's M6 straps cross its stripes) | ninth release run |
-| Static IR drop, slice | <= 2.5% per rail | 2.47% VDD, 2.33% VSS | ninth release run |
-| Router DRC | 0 | tile 0; slice 0 (7,931 s at twelve threads) | ninth release run |
-| Routing, DRC and LVS checks | clean | pass at both levels | ninth release run |
+| Tile cells | about 26,000 | 26,527 synthesized, 27,986 placed | tenth release run |
+| Slice own cells | 12,000 (limit 24,000) | 7,128 synthesized, 22,202 placed with repeaters, port buffers and clock tree | tenth release run |
+| Tile outline | 1:2, 58% starting utilization | 56.268 x 112.590 um core, 57.96% at the start, 62.81% routed; die 6,830.8 um2 against the 6,831 um2 goal | tenth release run |
+| Slice outline | die area at most 239,300 um2 | 1,124.334 x 212.76 um, 239,213.3 um2 | tenth release run |
+| Channels between tiles | <= 10 um | 9.828 um | tenth release run (block figures) |
+| SLVT share | <= 28% at each level | tile 25.77%, slice 5.08% | tenth release run |
+| Static IR drop, tile | <= 0.5% per rail (its share of 3%) | 0.320% VDD, 0.289% VSS (fed where the slice's M6 straps cross its stripes) | tenth release run |
+| Static IR drop, slice | <= 2.5% per rail | 2.47% VDD, 2.33% VSS | tenth release run |
+| Router DRC | 0 | tile 0; slice 0 (full route 7,931 s at twelve threads in the ninth, the slew stage's incremental route 73 min in the tenth) | ninth and tenth release runs |
+| Routing, DRC and LVS checks | clean | pass at both levels | tenth release run |
 | Global route overflow, slice | 0 | 0 after 10 extra iterations | ninth release run |
-| Power at TT on the workload | | tile 18.63 mW; slice 384.62 mW with its 16 tiles | ninth release run |
+| Power at TT on the workload | | tile 18.63 mW; slice 384.54 mW with its 16 tiles | tenth release run |
 
 ## Closed and open
 
@@ -74,37 +76,39 @@ bit-exact model and its vectors, the RTL of both levels (the tile's frozen,
 the slice's as of 174f08c), both testbenches (all runs pass, the slice's
 with directed runs for every case of design review row 12, for the core
 reset record and for the power-up order), mutants and coverage at both
-levels, the constraints of both modes at both levels, and the tile from RTL
-to GDS with SIGNOFF PASS. The project's own checks (scan shift, four-state,
-flat timing with its `scan_en` mode, the clock report, block figures, the
-supply source check and the hand-off checks) are each seen to fail on a bad
-input. `make handoff` writes GDS, LEF, Liberty at SS and FF, netlist, SPEF
-at SS and FF and the SDC of each mode for both levels, with the stage path
-and duplication tables. The slice's sign-off passes every check but slew
-and the record (ninth release run).
+levels, the constraints of both modes at both levels, and both levels from
+RTL to GDS with SIGNOFF PASS in the tenth release run: setup, hold, slew,
+port skew, IR drop, DRC, LVS, routing, equivalence, power and the record of
+the main figures. The project's own checks (scan shift, four-state, flat
+timing with its `scan_en` mode, the clock report, block figures, the supply
+source check and the hand-off checks) are each seen to fail on a bad input.
+`make handoff` writes GDS, LEF, Liberty at SS and FF, netlist, SPEF at SS
+and FF and the SDC of each mode for both levels, with the stage path and
+duplication tables.
 
 Open, each with its figure and cause in `signoff/pending` or the run records:
 
-- Slice slew: 112 pins over 320 ps at SS in the ninth release run, on 57
-  nets traced in its sign-off (runs/release_try9.rst): 25 small inverters
-  at the heads of the outermost samples' window chains, 23 pass-through
-  inverters on spans of about 140 um, one port buffer, and 8 nets whose
-  wires take the time (6 configuration spans, 2 nets of the `scan_en`
-  tree). The slew repair stage of 04dacb2 sizes the first kind and splits
-  the second on the routed layout; its run is the tenth release run.
-- Flat timing of the routed slice with its tiles: func setup at SS
-  -29.7 ps into `g_lane[15]`'s configuration pins, where the slice's
-  sign-off, through the tile's Liberty view, reads the path met. The ECO
-  stage of 04dacb2 gives the tiles' input pins a setup target of 75 ps.
+- Flat timing of the routed slice with its tiles: func setup at SS -11.0 ps
+  from `pt_in_data[331]` to the pass-through's first stage. Flat timing
+  counts the input budget from the mean clock arrival over every register
+  of the flat design, the tiles' included (a tile register at 724.8 ps),
+  where sign-off counts it from the slice's own registers and reads the
+  path met. The paths into the tiles, -29.7 ps in the ninth release run,
+  meet at +12.0 ps with the ECO stage's 75 ps target at the tiles' inputs.
 - The Liberty views differ from flat timing by more than the 10 ps or 3%
   tolerance on 38 of 100 boundary figures: their setup and hold arcs carry
   no OCV derate, their earliest arrivals are their latest, and the tile's
   constraints ignore the slews that the slice gives its pins. The
   integration notes give the margins to add, or to time the slice from its
   netlist and SPEF.
-- Record: `runs/signoff.csv` holds the slice's figures of slice route 6;
-  the release layout's figures (cell area 5,230.5 um2 against 4,664.2,
-  power, setup slack, excepted endpoints) need a run with `--record`.
+- The tenth release run is not one `make signoff` from a clean build: it
+  took the ninth's build on from detailed route, and its sign-off runs, the
+  run that wrote the record (`--only` with `--record`, which signoff does
+  not take together with `--release`) and the project's checks were
+  started by hand, as runs/release_try10.rst lists. A clean `make signoff
+  SIGNOFF_FLAGS=--release` from synthesis at this commit has not run; the
+  ninth took 7 h 30 min to its slice sign-off, and the slew repair stage
+  adds 79 min.
 - Reach: the model at 6 clusters misses the reference paper's pre-FEC BER of
   3.8e-3 on every link from 5 to 60 km, by 3 to 5 times from 40 km up, with no
   link noise; the ideal filter of the paper's tap equation misses up to 35 km
@@ -120,17 +124,18 @@ Open, each with its figure and cause in `signoff/pending` or the run records:
 
 ## Release
 
-No release is signed off. The ninth release run (runs/release_try9.rst) is
-`make signoff SIGNOFF_FLAGS=--release` at 174f08c in the clone of the
-eighth, whose tile was up to date by content: tile SIGNOFF PASS, slice
-SIGNOFF FAIL (27 checks passed; electrical on slew and record failed), and
-the project's checks as above. Its late checks ran the next day on the same
-build, after the session that started them had stopped. It is not tagged.
+The tenth release run (runs/release_try10.rst) signs off both levels with
+`--release` at faba94a: tile SIGNOFF PASS and slice SIGNOFF PASS (29 checks
+passed). It is the ninth release run's build (runs/release_try9.rst,
+`make signoff SIGNOFF_FLAGS=--release` at 174f08c, whose slice failed on
+slew and on the record), with the slice taken on from its detailed route by
+the slew repair stage and the ECO stage of e1a06c4; every earlier stage was
+up to date by content. It is not tagged.
 
 Release 1.0 is tagged `v1.0` at 4e0262f (sixth release run,
 runs/release_try6.rst): tile SIGNOFF PASS, slice SIGNOFF FAIL on setup at
-SS (-42.1 ps on 103 endpoints) and slew (809 pins). Earlier and later tries
-are in runs/release_try1.rst to runs/release_try8.rst.
+SS (-42.1 ps on 103 endpoints) and slew (809 pins). Earlier tries are in
+runs/release_try1.rst to runs/release_try9.rst.
 
 ## Using it
 
@@ -171,6 +176,11 @@ Other targets:
 | `make checks-test` | feed each of the project's own checks a bad input and see it fail |
 
 Stages rerun only when the content of their inputs changes.
+
+`flow/slice/eco_route.tcl` is no stage: a routed slew and setup repair run
+by hand on slice route 8's database at 226ae33 (runs/slice_route8.rst),
+whose setup cost kept it out of the flow; it stays outside the build and
+CI. The slew repair stage `flow/slice/eco_slew.tcl` took its place.
 
 ## Layout of the repository
 
